@@ -1,0 +1,90 @@
+.. ===========================================================================
+.. verification.rst   Reference model, test cases and bench runs
+.. ===========================================================================
+
+================================
+Ischitella-GME verification plan
+================================
+
+1 Reference model
+=================
+
+``model/gme_model.py`` is a bit-exact, transaction-level model of the block.
+It reads a sequence of north beats in stream order and gives the parameter,
+label and status packets that the block must send. ``model/gen_cases.py``
+builds every test field, runs the model on it and writes the case folders
+below. Both use Python 3.11 and its standard library only, with ``LANES``
+as an argument where a case depends on it.
+
+2 Case files
+============
+
+Each case is a folder ``tests/cases/NAME/`` with the following files. Every
+file starts with a comment line that names its generator, and holds one hex
+word a line, read with ``$readmemh``.
+
+=============  ===============================================================
+File           Content
+=============  ===============================================================
+north.hex      North beats in order, 17 digits: ``n_kind`` then ``n_data``
+params.hex     Expected parameter beats, 16 digits each, 9 a frame
+labels.hex     Expected label beats, 16 digits each, 256 a frame
+status.hex     Expected status beats, 16 digits each
+sizes.hex      Four lines: the number of words in the four files above
+=============  ===============================================================
+
+The bench compares each kind of south packet in order against its file,
+because the order between kinds depends on timing. ``s_last`` must be set
+exactly on the last beat of each packet.
+
+3 Cases
+=======
+
+=============  ===============================================================
+Case           Content
+=============  ===============================================================
+smoke          One frame, three affine regions with noise and outliers
+workload       Three frames back to back, two to four regions each
+virus          Host models for four layers, ``ERR_MAX``, ``T_MIN`` and
+               ``T_MAX`` at 4095, a field inverted from each block to the
+               next block of the same lane, two passes
+config         Register writes and reads, defaults, unknown and read-only
+               addresses, and a ``LAMBDA`` write sent after a frame's last
+               beat, which must act on the next frame only
+stalls         Three frames for random stalls and a long ``s_ready`` low
+hist_word      A static field whose vectors alternate between the two bins
+               of one histogram word
+frame_errors   An abandoned frame of one motion, then a frame of four motions
+               of 4,000, 2,500, 1,160 and 500 blocks, a long frame, stray
+               beats of kind 0 and 3, and reads of ``ERR_FRAME``
+=============  ===============================================================
+
+4 Bench runs
+============
+
+The self-checking bench ``tb/gme_tb.sv`` runs in the simulator and in
+Verilator, as the sign-off command runs it. Each run ends with
+``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
+
+=================  ===========================================================
+Run                Checks
+=================  ===========================================================
+test=smoke         Every south beat of the smoke case
+test=workload      Three frames back to back; prints the frame latency
+test=virus         Power-virus activity; prints ``fit_start_ns`` and
+                   ``fit_end_ns`` around the passes
+test=config        Replies, defaults, working-set timing, test-port access
+test=stalls        Random stalls on both streams, ``s_ready`` low across two
+                   frames, the next frame offered at once
+test=hist_word     Counts of one histogram word under read-write collisions
+test=resets        Each reset alone in mid-traffic, a short ``rst_n`` pulse,
+                   ``rst_n`` 0 to 3 ``tp_clk`` cycles after a test-port
+                   request, an access in the first cycle after each reset
+test=frame_errors  Abandoned, short and long frames and stray beats
+test=bist          March C- passes on all 18 macros
+test=bist_fault    A stuck bit in one label macro's model is reported
+=================  ===========================================================
+
+Every run that sends a frame's parameters with ``s_ready`` never low prints
+``FIGURE frame_latency_cycles N``, counted from the edge that accepts the
+frame's last vector beat to the edge that accepts the last parameter beat.
