@@ -1,0 +1,602 @@
+#!/usr/bin/env python3
+# =============================================================================
+# gen_cases.py   Test fields and expected packets for gme
+# =============================================================================
+
+import argparse
+import random
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+import gme_model as gme
+from gme_model import (BEATS, BLOCKS, COLUMNS, KIND_CONFIG, KIND_FIRST,
+                       KIND_RESERVED, KIND_VECTOR, LAYERS, XC, YC)
+
+ROOT      = Path(__file__).resolve().parent.parent
+GENERATOR = "model/gen_cases.py"
+
+# Vector statistics
+INLIER_ERR  = (40, 900)
+OUTLIER_ERR = (3000, 4095)
+OUTLIERS    = 0.015
+NOISE       = 1
+
+# Fit check at region centres, quarter-pel
+CENTRE_LIMIT = 1.0
+
+
+# -----------------------------------------------------------------------------
+# Regions and fields
+# -----------------------------------------------------------------------------
+
+@dataclass
+class Region:
+    name:    str
+    shape:   object
+    motion:  tuple
+    checked: bool = True
+
+    def at(self, x, y):
+        tx, ax, ay, ty, bx, by = self.motion
+        return tx + ax * x + ay * y, ty + bx * x + by * y
+
+
+def everywhere():
+    return lambda x, y: True
+
+
+def rectangle(x0, y0, width, height):
+    return lambda x, y: x0 <= x < x0 + width and y0 <= y < y0 + height
+
+
+def ellipse(cx, cy, rx, ry):
+    return lambda x, y: ((x - cx) / rx) ** 2 + ((y - cy) / ry) ** 2 <= 1.0
+
+
+def rows(first, last):
+    return lambda x, y: first <= y <= last
+
+
+@dataclass
+class Frame:
+    regions: list
+    words:   list
+    owner:   list
+
+
+def clamp(value):
+    return max(-512, min(511, value))
+
+
+def smooth_field(regions, rng, outliers=OUTLIERS):
+    # Regions are listed front first, so the last one is the background.
+    words, owner = [], []
+    for b in range(BLOCKS):
+        x, y  = b % COLUMNS, b // COLUMNS
+        index = next(i for i, region in enumerate(regions) if region.shape(x, y))
+        if rng.random() < outliers:
+            vx  = rng.randint(-512, 511)
+            vy  = rng.randint(-512, 511)
+            err = rng.randint(*OUTLIER_ERR)
+            owner.append(None)
+        else:
+            tx, ty = regions[index].at(XC[b], YC[b])
+            vx  = clamp(round(tx) + rng.randint(-NOISE, NOISE))
+            vy  = clamp(round(ty) + rng.randint(-NOISE, NOISE))
+            err = rng.randint(*INLIER_ERR)
+            owner.append(index)
+        words.append(gme.encode_vector(vx, vy, err))
+    return Frame(regions, words, owner)
+
+
+def histogram(words):
+    counts = [0] * gme.BINS
+    for word in words:
+        counts[gme.histogram_bin(word)] += 1
+    return counts
+
+
+def frame_beats(words, first=0, count=BEATS):
+    beats = []
+    for j in range(first, first + count):
+        kind = KIND_FIRST if j == first else KIND_VECTOR
+        beats.append((kind, words[2 * j] | words[2 * j + 1] << 32))
+    return beats
+
+
+class Stream:
+
+    def __init__(self, tag):
+        self.beats = []
+        self.tag   = tag
+
+    def write(self, address, value, ignored=0):
+        self.beats.append((KIND_CONFIG, 1 << 63 | ignored << 56 | address << 48
+                           | self.next_tag() << 32 | value))
+
+    def read(self, address, ignored=0):
+        self.beats.append((KIND_CONFIG, ignored << 56 | address << 48 | self.next_tag() << 32))
+
+    def next_tag(self):
+        self.tag = (self.tag + 0x0101) & 0xFFFF
+        return self.tag
+
+    def add(self, beats):
+        self.beats += beats
+
+
+# -----------------------------------------------------------------------------
+# Fit check
+# -----------------------------------------------------------------------------
+
+def predict(model, x, y):
+    a0, a1, a2, b0, b1, b2 = model
+    return a0 / 16 + (a1 * x + a2 * y) / 256, b0 / 16 + (b1 * x + b2 * y) / 256
+
+
+def check_fit(name, frame, result, report):
+    failures = 0
+    for index, region in enumerate(frame.regions):
+        members = [b for b, owner in enumerate(frame.owner) if owner == index]
+        counts  = [sum(result.labels[b] == k for b in members) for k in range(LAYERS)]
+        layer   = counts.index(max(counts))
+        share   = counts[layer] / len(members)
+        cx      = sum(XC[b] for b in members) / len(members)
+        cy      = sum(YC[b] for b in members) / len(members)
+        true    = region.at(cx, cy)
+        fitted  = predict(result.models[layer], cx, cy)
+        centre  = max(abs(true[0] - fitted[0]), abs(true[1] - fitted[1]))
+        worst   = 0.0
+        for b in members:
+            true_b   = region.at(XC[b], YC[b])
+            fitted_b = predict(result.models[layer], XC[b], YC[b])
+            worst = max(worst, abs(true_b[0] - fitted_b[0]), abs(true_b[1] - fitted_b[1]))
+        live  = result.mask >> layer & 1
+        good  = live and centre <= CENTRE_LIMIT
+        if region.checked and not good:
+            failures += 1
+        report.append(f"  {name} frame {result.number} {region.name:12s} "
+                      f"blocks {len(members):5d}  layer {layer}  labelled {share:6.1%}  "
+                      f"centre error {centre:5.2f} qpel  worst {worst:5.2f} qpel"
+                      f"{'' if good or not region.checked else '  FAIL'}")
+    return failures
+
+
+# -----------------------------------------------------------------------------
+# Cases
+# -----------------------------------------------------------------------------
+
+# Region rows: name, shape, motion (tx, ax, ay, ty, bx, by) in quarter-pel
+# and quarter-pel per block
+
+def smoke_regions():
+    return [
+        Region("object",      ellipse(44, 30, 17, 12),   (-120.0,    0.0,   0.12,   36.0,  -0.12,    0.0)),
+        Region("ticker",      rows(58, 67),              ( 160.0,    0.0,    0.0,    0.0,    0.0,    0.0)),
+        Region("background",  everywhere(),              (  24.0,   0.30,    0.0,  -10.0,    0.0,   0.30)),
+    ]
+
+
+def workload_regions():
+    return [
+        [
+            Region("foreground",  rectangle(62, 12, 40, 36), ( -72.0,   0.05,    0.0,   20.0,    0.0,   0.05)),
+            Region("background",  everywhere(),              (  40.0,   0.22,  -0.05,    8.0,   0.05,   0.22)),
+        ],
+        [
+            Region("car",         ellipse(30, 40, 20, 10),   ( 210.0,    0.0,    0.0,   -4.0,    0.0,    0.0)),
+            Region("sky",         rows(0, 15),               (  70.0,   0.10,    0.0,  -60.0,    0.0,    0.0)),
+            Region("background",  everywhere(),              ( -20.0,  -0.25,    0.0,   16.0,    0.0,  -0.25)),
+        ],
+        [
+            Region("ball",        ellipse(90, 20, 9, 9),     (-250.0,    0.0,    0.0,  140.0,    0.0,    0.0)),
+            Region("player",      rectangle(20, 25, 22, 34), ( 100.0,    0.0,    0.2,  -60.0,   -0.2,    0.0)),
+            Region("caption",     rows(60, 67),              (   0.0,    0.0,    0.0,    0.0,    0.0,    0.0)),
+            Region("background",  everywhere(),              ( -64.0,   0.15,    0.0,   48.0,    0.0,   0.15)),
+        ],
+    ]
+
+
+def stalls_regions():
+    return [
+        [
+            Region("window",      rectangle(10, 8, 30, 20),  (-160.0,    0.0,    0.0,    0.0,    0.0,    0.0)),
+            Region("ticker",      rows(67, 67),              (-300.0,    0.0,    0.0,  100.0,    0.0,    0.0)),
+            Region("background",  everywhere(),              (  50.0,  -0.18,    0.0,   30.0,    0.0,  -0.18)),
+        ],
+        [
+            Region("left",        rectangle(0, 0, 40, 68),   (  90.0,    0.0,    0.0,   90.0,    0.0,    0.0)),
+            Region("right",       rectangle(80, 0, 40, 68),  ( -90.0,    0.0,    0.0,  -90.0,    0.0,    0.0)),
+            Region("middle",      everywhere(),              (   0.0,    0.1,    0.0,    0.0,    0.0,    0.1)),
+        ],
+        [
+            Region("bird",        ellipse(100, 10, 8, 5),    ( 300.0,    0.0,    0.0, -100.0,    0.0,    0.0)),
+            Region("boat",        rectangle(30, 40, 35, 14), ( -40.0,    0.0,    0.0,    6.0,    0.0,    0.0)),
+            Region("water",       rows(38, 67),              (  10.0,   0.12,    0.0,   70.0,    0.0,   0.12)),
+            Region("sky",         everywhere(),              (-110.0,    0.0,    0.0,  -40.0,    0.0,    0.0)),
+        ],
+    ]
+
+
+def case_smoke(lanes, report):
+    rng    = random.Random(11)
+    frame  = smooth_field(smoke_regions(), rng)
+    stream = Stream(0x5300)
+    stream.add(frame_beats(frame.words))
+    stream.read(gme.ID)
+    return stream.beats, [(0, frame)]
+
+
+def case_workload(lanes, report):
+    rng    = random.Random(23)
+    frames = [smooth_field(regions, rng) for regions in workload_regions()]
+    stream = Stream(0x5700)
+    for frame in frames:
+        stream.add(frame_beats(frame.words))
+    stream.read(gme.ID)
+    return stream.beats, list(enumerate(frames))
+
+
+def case_stalls(lanes, report):
+    rng    = random.Random(37)
+    frames = [smooth_field(regions, rng) for regions in stalls_regions()]
+    stream = Stream(0x5A00)
+    for frame in frames:
+        beats = frame_beats(frame.words)
+        stream.add(beats[:2000])
+        stream.read(gme.LAMBDA)
+        stream.add(beats[2000:])
+        stream.read(gme.ID)
+        stream.read(gme.ERR_FRAME)
+    return stream.beats, list(enumerate(frames))
+
+
+# Even lanes carry V0 and odd lanes V1, and each lane inverts its word every
+# cycle, so the four layers placed on V0, ~V0, V1 and ~V1 all take labels.
+VIRUS_WORDS = [0x5A5 << 20 | 0x2AA << 10 | 0x155,
+               0x3C3 << 20 | 0x199 << 10 | 0x0CC]
+INVERT      = 0xFFFFFFFF
+
+
+def virus_word(b, lanes):
+    lane, cycle = b % lanes, b // lanes
+    return VIRUS_WORDS[lane % 2] ^ (INVERT if cycle % 2 else 0)
+
+
+def case_virus(lanes, report):
+    stream  = Stream(0x7600)
+    motions = [VIRUS_WORDS[0], VIRUS_WORDS[0] ^ INVERT, VIRUS_WORDS[1], VIRUS_WORDS[1] ^ INVERT]
+    stream.write(gme.SEED_CTRL, 0xF1)
+    for layer, word in enumerate(motions):
+        vx, vy, _ = gme.decode_vector(word)
+        for j, value in enumerate((16 * vx, 0, 0, 16 * vy, 0, 0)):
+            stream.write(gme.MODEL + 6 * layer + j, value & 0xFFFF)
+    stream.write(gme.ERR_MAX, 0xFFF)
+    stream.write(gme.T_MIN,   0xFFF)
+    stream.write(gme.T_MAX,   0xFFF)
+    stream.write(gme.PASSES,  2)
+    stream.write(gme.LAMBDA,  0)
+
+    words = [virus_word(b, lanes) for b in range(BLOCKS)]
+    for b in range(BLOCKS - lanes):
+        assert words[b] ^ words[b + lanes] == INVERT
+    stream.add(frame_beats(words))
+    stream.read(gme.ID)
+
+    result  = gme.Gme().run(stream.beats).frames[0]
+    counts  = [result.labels.count(k) for k in range(LAYERS)]
+    changes = sum(a != b for a, b in zip(result.labels, result.labels[1:]))
+    report.append(f"  virus LANES {lanes}: labels per layer {counts}, "
+                  f"label changes between raster neighbours {changes} of {BLOCKS - 1}")
+    assert all(counts)
+    return stream.beats, []
+
+
+# Frame 2 takes host layers for the background, the band, an isolated pair of
+# blocks (two inliers) and a motion that no block has (no inliers).
+CONFIG_PAIR   = (-400, 400)
+CONFIG_BLOCKS = (1500, 4321)
+CONFIG_MODELS = [(-128, 51, 0, 192, 0, 51), (-2880, 0, 0, 0, 0, 0),
+                 (-6400, 0, 0, 6400, 0, 0), (24000, 0, 0, 24000, 0, 0)]
+
+
+def config_frames(rng):
+    first = smooth_field(smoke_regions()[1:], rng)
+    second = smooth_field([
+        Region("object",      ellipse(80, 26, 20, 14),   (  96.0,    0.0,    0.0,  -32.0,    0.0,    0.0)),
+        Region("band",        rows(0, 9),                (-180.0,    0.0,    0.0,    0.0,    0.0,    0.0)),
+        Region("background",  everywhere(),              (  -8.0,    0.2,    0.0,   12.0,    0.0,    0.2)),
+    ], rng, outliers=0.04)
+
+    # no layer for the object in frame 2
+    regions = [Region(region.name, region.shape, region.motion, region.name != "object")
+               for region in second.regions]
+    third   = Frame(regions, list(second.words), list(second.owner))
+    for b in CONFIG_BLOCKS:
+        third.words[b] = gme.encode_vector(*CONFIG_PAIR, 100)
+        third.owner[b] = None
+    return [first, second, third]
+
+
+def config_stream(frames, lambda_at):
+    stream = Stream(0xC000)
+    defaults = [gme.ID, gme.LAMBDA, gme.K_R, gme.T_MIN, gme.T_MAX, gme.ERR_MAX,
+                gme.PASSES, gme.SEED_CTRL, gme.SEED_MIN, gme.ERR_FRAME, gme.ERR_CONFIG]
+    for address in defaults + list(range(gme.MODEL, gme.MODEL + 6 * LAYERS)):
+        stream.read(address)
+
+    # unknown and read-only addresses
+    for address in (0x0D, 0x0F, 0x28, 0x2F, 0x33, 0x80, 0xEF, 0xF0, 0xF1, 0xFF):
+        stream.read(address)
+    for address in (gme.ID, gme.STATUS, gme.FRAMES, gme.ERR_FRAME, gme.ERR_CONFIG,
+                    gme.BIST_FAIL, gme.BIST_STATE, 0x0D, 0x28, 0xF0):
+        stream.write(address, 0xFFFFFFFF)
+    stream.write(gme.BIST_CTRL, 1)
+    stream.read(gme.ERR_CONFIG)
+    stream.read(gme.ERR_FRAME)
+
+    # frame 0, host layer 0 alone
+    stream.write(gme.SEED_CTRL, 0xFFFFFF0F, ignored=0x7F)
+    stream.write(gme.PASSES, 0x00000010)
+    for j, value in enumerate((384, 0, 0, 0, 0, 0)):
+        stream.write(gme.MODEL + j, value)
+    stream.write(gme.MODEL + 6, 0xFFFFFE70)
+    stream.read(gme.SEED_CTRL, ignored=0x55)
+    stream.read(gme.PASSES)
+    stream.read(gme.MODEL)
+    stream.read(gme.MODEL + 6)
+    beats = frame_beats(frames[0].words)
+    stream.add(beats[:3000])
+    stream.write(gme.T_MAX, 0x12345060)
+    stream.add(beats[3000:])
+
+    # frame 1, written during the frame
+    stream.write(gme.SEED_CTRL, 0)
+    beats = frame_beats(frames[1].words)
+    stream.add(beats[:1])
+    stream.write(gme.PASSES, 12)
+    stream.write(gme.K_R, 0xFFFFFF30)
+    stream.write(gme.T_MIN, 6)
+    stream.write(gme.ERR_MAX, 2500)
+    stream.add(beats[1:2500])
+    stream.write(gme.SEED_MIN, 0x12028)
+    stream.read(gme.SEED_MIN)
+    stream.add(beats[2500:-1])
+    if lambda_at == "early":
+        stream.write(gme.LAMBDA, 0x00010006)
+    stream.add(beats[-1:])
+
+    # These follow frame 1's last beat at once, so they arrive while frame 1 is
+    # still in its seed and passes, and must act on frame 2 only.
+    if lambda_at == "late":
+        stream.write(gme.LAMBDA, 0x00010006)
+    stream.write(gme.SEED_CTRL, 0xF1)
+    stream.write(gme.PASSES, 3)
+    for layer, model in enumerate(CONFIG_MODELS):
+        for j, value in enumerate(model):
+            stream.write(gme.MODEL + 6 * layer + j, value & 0xFFFF)
+    stream.read(gme.LAMBDA)
+    stream.read(gme.K_R)
+    stream.read(gme.T_MAX)
+    stream.add(frame_beats(frames[2].words))
+    stream.read(gme.ERR_FRAME)
+    stream.read(gme.ERR_CONFIG)
+    stream.read(gme.ID)
+    return stream.beats
+
+
+def case_config(lanes, report):
+    frames = config_frames(random.Random(41))
+    beats  = config_stream(frames, "late")
+
+    late  = gme.Gme().run(beats)
+    early = gme.Gme().run(config_stream(frames, "early"))
+    never = gme.Gme().run(config_stream(frames, None))
+
+    def moved(a, b, number):
+        return sum(x != y for x, y in zip(a.frames[number].labels, b.frames[number].labels))
+
+    report.append(f"  config: LAMBDA acting one beat early moves {moved(early, late, 1)} "
+                  f"labels of frame 1 and {moved(early, late, 2)} of frame 2")
+    report.append(f"  config: without the LAMBDA write {moved(never, late, 2)} labels "
+                  f"of frame 2 differ")
+    assert moved(early, late, 1) > 0 and moved(early, late, 2) == 0
+    assert moved(never, late, 2) > 0
+    return beats, [(1, frames[1]), (2, frames[2])]
+
+
+# Bins 528 and 529 share word 264 of the histogram macros
+HIST_BINS    = (gme.encode_vector(0, 16, 0), gme.encode_vector(63, 16, 0))
+HIST_STRAY   = gme.encode_vector(-512, -512, 0)
+
+
+def hist_pattern(rng, low_target, total):
+    # runs, alternation, then fill
+    low, high = [], []
+    for j in range(3400):
+        if j < 600:
+            low.append(j // 300 % 2)
+            high.append(1 - j // 150 % 2)
+        elif j < 1600:
+            low.append(j % 2)
+            high.append((j + 1) % 2)
+        elif j < 2400:
+            low.append(j // 2 % 2)
+            high.append(j // 3 % 2)
+        else:
+            low.append(rng.randint(0, 1))
+            high.append(rng.randint(0, 1))
+    bins = [bit for pair in zip(low, high) for bit in pair]
+    left_low  = low_target - bins.count(0)
+    left_high = total - len(bins) - left_low
+    assert left_low >= 0 and left_high >= 0
+    while left_low or left_high:
+        if left_low:
+            bins.append(0)
+            left_low -= 1
+        if left_high:
+            bins.append(1)
+            left_high -= 1
+    return bins
+
+
+def hist_frame(rng, low_target, stray):
+    bins  = hist_pattern(rng, low_target, BLOCKS - stray)
+    words = [HIST_BINS[choice] | rng.randint(*INLIER_ERR) << 20 for choice in bins]
+    if stray:
+        words.insert(4001, HIST_STRAY | 0xFFF << 20)
+    return words
+
+
+def case_hist_word(lanes, report):
+    rng    = random.Random(53)
+    fields = [hist_frame(rng, BLOCKS // 2, stray=0),
+              hist_frame(rng, BLOCKS // 2 - 1, stray=1)]
+    stream = Stream(0x4800)
+    stream.write(gme.PASSES, 1)
+    stream.write(gme.T_MAX, 16)
+    for words in fields:
+        stream.add(frame_beats(words))
+    stream.read(gme.ID)
+
+    # A count one vote off in either bin must change the seed of one frame.
+    caught = set()
+    work   = dict(gme.Gme().registers)
+    for number, words in enumerate(fields):
+        counts   = histogram(words)
+        expected = gme.seed(counts, work)
+        for bin_index in (528, 529):
+            for step in (-1, 1):
+                changed = list(counts)
+                changed[bin_index] += step
+                if gme.seed(changed, work) != expected:
+                    caught.add((bin_index, step))
+        report.append(f"  hist_word frame {number}: counts {counts[528]} and "
+                      f"{counts[529]}, seed bin {gme.find_peaks(counts, work[gme.SEED_MIN])[0]}")
+    report.append(f"  hist_word: one-vote errors caught {sorted(caught)}")
+    assert len(caught) == 4, caught
+    return stream.beats, []
+
+
+def four_motion_regions():
+    return [
+        Region("small",       rectangle(70, 42, 25, 20), ( 304.0,    0.0,    0.0,  176.0,    0.0,    0.0)),
+        Region("middle",      rectangle(65, 5, 40, 29),  (-208.0,    0.0,    0.0,   80.0,    0.0,    0.0)),
+        Region("large",       rectangle(5, 10, 50, 50),  ( 112.0,    0.0,   0.15,  -48.0,  -0.15,    0.0)),
+        Region("largest",     everywhere(),              ( -16.0,    0.1,    0.0,   16.0,    0.0,    0.1)),
+    ]
+
+
+def case_frame_errors(lanes, report):
+    rng    = random.Random(67)
+    single = smooth_field([Region("P", everywhere(), (-300.0, 0.0, 0.0, 200.0, 0.0, 0.0))],
+                          rng, outliers=0)
+    four   = smooth_field(four_motion_regions(), rng, outliers=0)
+    short  = smooth_field([Region("Q", everywhere(), (250.0, 0.0, 0.0, -150.0, 0.0, 0.0))],
+                          rng, outliers=0)
+    last   = smooth_field([
+        Region("object",      ellipse(60, 34, 24, 16),   (-144.0,    0.0,    0.0,   48.0,    0.0,    0.0)),
+        Region("background",  everywhere(),              (  80.0,    0.2,    0.0,  -16.0,    0.0,    0.2)),
+    ], rng)
+    sizes = [four.owner.count(i) for i in range(4)]
+    assert sizes == [500, 1160, 2500, 4000], sizes
+
+    stream = Stream(0xE000)
+    stream.beats.append((KIND_VECTOR, 0))
+    stream.add(frame_beats(single.words, count=2000))
+
+    beats = frame_beats(four.words)
+    stream.add(beats[:1234])
+    stream.beats.append((KIND_RESERVED, 0x0123456789ABCDEF))
+    stream.read(gme.ERR_FRAME)
+    stream.add(beats[1234:])
+
+    # long frame, then a reserved beat
+    stream.add([(KIND_VECTOR, data) for _, data in beats[100:105]])
+    stream.beats.append((KIND_RESERVED, 0))
+    stream.read(gme.ERR_FRAME)
+
+    stream.add(frame_beats(short.words, count=1000))
+    stream.add(frame_beats(last.words))
+    stream.write(gme.ERR_FRAME, 0)
+    stream.read(gme.ERR_FRAME)
+    stream.read(gme.ERR_CONFIG)
+    stream.read(gme.ID)
+
+    # Votes left over from either abandoned frame would change the next seed.
+    seed_min = gme.Gme().registers[gme.SEED_MIN]
+    for name, leftover, frame in (("abandoned", single.words[:4000], four),
+                                  ("short", short.words[:2000], last)):
+        clean = gme.find_peaks(histogram(frame.words), seed_min)
+        stale = gme.find_peaks(histogram(frame.words + leftover), seed_min)
+        report.append(f"  frame_errors: seed bins {clean}, {stale} if the {name} "
+                      f"frame's votes stayed")
+        assert clean != stale
+    return stream.beats, [(0, four), (1, last)]
+
+
+CASES = {
+    "smoke":        case_smoke,
+    "workload":     case_workload,
+    "virus":        case_virus,
+    "config":       case_config,
+    "stalls":       case_stalls,
+    "hist_word":    case_hist_word,
+    "frame_errors": case_frame_errors,
+}
+
+
+# -----------------------------------------------------------------------------
+# Output
+# -----------------------------------------------------------------------------
+
+def write_hex(path, header, words, digits):
+    lines = [header] + [f"{word:0{digits}x}" for word in words]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def write_case(folder, name, lanes, beats, block):
+    folder.mkdir(parents=True, exist_ok=True)
+    header = f"// generated by {GENERATOR}, case {name}"
+    if name == "virus":
+        header += f", LANES {lanes}"
+    north  = [kind << 64 | data for kind, data in beats]
+    write_hex(folder / "north.hex",  header, north,        17)
+    write_hex(folder / "params.hex", header, block.params, 16)
+    write_hex(folder / "labels.hex", header, block.labels, 16)
+    write_hex(folder / "status.hex", header, block.status, 16)
+    sizes = [len(north), len(block.params), len(block.labels), len(block.status)]
+    write_hex(folder / "sizes.hex",  header, sizes,        8)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Build the gme test cases.")
+    parser.add_argument("--lanes", type=int, default=4, choices=range(4, 7))
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("names", nargs="*", help=", ".join(CASES))
+    arguments = parser.parse_args()
+    for name in arguments.names:
+        if name not in CASES:
+            parser.error(f"unknown case {name}")
+
+    failures = 0
+    for name in arguments.names or CASES:
+        report = []
+        gme.clear_statistics()
+        beats, frames = CASES[name](arguments.lanes, report)
+        block  = gme.Gme().run(beats)
+        write_case(arguments.out / name, name, arguments.lanes, beats, block)
+
+        print(f"case {name}: {len(beats)} north beats, {len(block.frames)} frames, "
+              f"{len(block.status)} replies")
+        print(gme.summary(block))
+        for position, frame in frames:
+            failures += check_fit(name, frame, block.frames[position], report)
+        print("\n".join(report))
+    print(f"fit failures {failures}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
