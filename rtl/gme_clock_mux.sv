@@ -1,0 +1,20 @@
+// ============================================================================
+// gme_clock_mux.sv   Test-port clock select for scan
+// ============================================================================
+
+module gme_clock_mux (
+  input  logic clk_func,
+  input  logic clk_scan,
+  input  logic scan_mode,
+  output logic clk_out
+);
+
+  // scan_mode is static, so the select never switches a running clock
+  sg13g2_mux2_2 u_cell (
+    .A0 (clk_func),
+    .A1 (clk_scan),
+    .S  (scan_mode),
+    .X  (clk_out)
+  );
+
+endmodule
