@@ -216,12 +216,25 @@ it shares with the configuration words.
 -----------------------
 
 While ``tp_rst_n`` is asserted ``tp_ack`` is low and the core goes on
-unaffected. A forwarded request that is waiting when the core is in reset, or
-that enters reset while it waits, completes with ``tp_err`` = 1. The test
-port learns of a core reset, however short, from a flag that ``rst_n`` sets
-asynchronously and that is cleared only after it has been seen through the
-test port's two-stage synchronizer, so a waiting request ends with an error
-within three ``tp_clk`` cycles of the reset's assertion. The core takes a
+unaffected. The test port learns of a core reset, however short, from a flag
+that ``rst_n`` sets asynchronously and that is cleared only after it has been
+seen through the test port's two-stage synchronizer. A forwarded request
+that is waiting when the core is in reset, or that enters reset while it
+waits, completes with ``tp_err`` = 1 within three ``tp_clk`` cycles of the
+reset's assertion.
+
+The core's answer crosses back through a two-stage synchronizer and is then
+held for two more ``tp_clk`` cycles, the time that the flag takes to cross,
+before ``tp_ack`` rises. A forwarded request that finds the crossing idle
+therefore takes five or six ``tp_clk`` cycles at 130 MHz, from the rising
+edge that first sees ``tp_req`` high to the one that raises ``tp_ack``. A
+request counts as waiting until the
+rising edge two cycles before the one that raises ``tp_ack``. A core reset
+that asserts before that edge ends the request with ``tp_err`` = 1, and one
+that asserts after it does not, so a write that is acknowledged without an
+error may still have been cleared by a reset in those last two cycles.
+
+The core takes a
 request only after it has seen the request low following its own reset, so a
 request never acts twice or after a reset. The crossing's address, write
 data and read data registers have no reset and hold their values until the

@@ -96,8 +96,10 @@ module gme_output
   end
 
   always_ff @(posedge clk) begin
-    if (rep_valid) begin
-      reply_entry[reply_write] <= rep_data[REPLY_BITS-1:0];
+    for (int entry = 0; entry < 4; entry++) begin
+      if (rep_valid && (reply_write == 2'(entry))) begin
+        reply_entry[entry] <= rep_data[REPLY_BITS-1:0];
+      end
     end
   end
 
@@ -146,8 +148,10 @@ module gme_output
   end
 
   always_ff @(posedge clk) begin
-    if (read_in_flight[1]) begin
-      label_entry[label_write] <= lrd_data;
+    for (int entry = 0; entry < 4; entry++) begin
+      if (read_in_flight[1] && (label_write == 2'(entry))) begin
+        label_entry[entry] <= lrd_data;
+      end
     end
   end
 
@@ -270,7 +274,11 @@ module gme_output
         param_buffer                      <= send_buffer;
         param_frame                       <= send_frame;
         param_passes                      <= send_passes;
-        label_frame[send_buffer*16 +: 16] <= send_frame;
+        for (int b = 0; b < 2; b++) begin
+          if (send_buffer == b[0]) begin
+            label_frame[b*16 +: 16] <= send_frame;
+          end
+        end
       end
 
       if (start_param) begin

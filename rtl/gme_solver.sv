@@ -308,8 +308,12 @@ module gme_solver
     live_layers = '0;
     for (int k = 0; k < LAYERS; k++) begin
       if (live[k]) begin
-        live_layers[live_count[1:0]*2 +: 2] = 2'(k);
-        live_count                          = live_count + 3'd1;
+        for (int slot = 0; slot < LAYERS; slot++) begin
+          if (live_count[1:0] == 2'(slot)) begin
+            live_layers[slot*2 +: 2] = 2'(k);
+          end
+        end
+        live_count = live_count + 3'd1;
       end
     end
   end
@@ -512,18 +516,32 @@ module gme_solver
                                             : {old_keep_sum[2:0], old_parity};
 
   always_ff @(posedge datapath_clk) begin
-    if (young_keep_sum[3] || old_keep_sum[3]) begin
-      sum_file[keep_sum_index*FLOAT_BITS +: FLOAT_BITS] <= converted;
+    for (int r = 0; r < SUM_REGS; r++) begin
+      if ((young_keep_sum[3] || old_keep_sum[3]) && (keep_sum_index == 4'(r))) begin
+        sum_file[r*FLOAT_BITS +: FLOAT_BITS] <= converted;
+      end
     end
-    if (young_keep_difference[3]) begin
-      difference_file[young_keep_difference[2:0]*FLOAT_BITS +: FLOAT_BITS] <= difference;
-    end else if (old_keep_difference[3]) begin
-      difference_file[old_keep_difference[2:0]*FLOAT_BITS +: FLOAT_BITS] <= difference;
+    for (int r = 0; r < DIFFERENCE_REGS; r++) begin
+      if (young_keep_difference[3]) begin
+        if (young_keep_difference[2:0] == 3'(r)) begin
+          difference_file[r*FLOAT_BITS +: FLOAT_BITS] <= difference;
+        end
+      end else if (old_keep_difference[3]) begin
+        if (old_keep_difference[2:0] == 3'(r)) begin
+          difference_file[r*FLOAT_BITS +: FLOAT_BITS] <= difference;
+        end
+      end
     end
-    if (young_keep_product[1]) begin
-      held_file[young_keep_product[0]*FLOAT_BITS +: FLOAT_BITS] <= product;
-    end else if (old_keep_product[1]) begin
-      held_file[old_keep_product[0]*FLOAT_BITS +: FLOAT_BITS] <= product;
+    for (int r = 0; r < HELD_REGS; r++) begin
+      if (young_keep_product[1]) begin
+        if (young_keep_product[0] == r[0]) begin
+          held_file[r*FLOAT_BITS +: FLOAT_BITS] <= product;
+        end
+      end else if (old_keep_product[1]) begin
+        if (old_keep_product[0] == r[0]) begin
+          held_file[r*FLOAT_BITS +: FLOAT_BITS] <= product;
+        end
+      end
     end
   end
 
@@ -583,13 +601,15 @@ module gme_solver
       empty_q    <= '0;
       singular_q <= '0;
     end else begin
-      if (young_active && (young_step == STEP_COUNT)) begin
-        empty_q[young_parity] <= (count == '0);
-      end
-      if (young_active && (young_step == STEP_SINGULAR)) begin
-        singular_q[young_parity] <= difference[42]
-                                 || (difference[31:0] == '0)
-                                 || (signed'(difference[41:32]) < (signed'(p_exponent_q) - 10'sd24));
+      for (int parity = 0; parity < 2; parity++) begin
+        if (young_active && (young_step == STEP_COUNT) && (young_parity == parity[0])) begin
+          empty_q[parity] <= (count == '0);
+        end
+        if (young_active && (young_step == STEP_SINGULAR) && (young_parity == parity[0])) begin
+          singular_q[parity] <= difference[42]
+                             || (difference[31:0] == '0)
+                             || (signed'(difference[41:32]) < (signed'(p_exponent_q) - 10'sd24));
+        end
       end
     end
   end
@@ -726,16 +746,24 @@ module gme_solver
         thresholds[k*THRESHOLD_BITS +: THRESHOLD_BITS] <= load_live[k] ? ws_t_max : '0;
       end
     end else begin
-      if (young_active && (young_step == STEP_COUNT)) begin
-        inliers[young_layer*N_BITS +: N_BITS] <= count;
-      end
-      if (write_q) begin
-        if (target_q == THRESHOLD) begin
-          thresholds[target_layer_q*THRESHOLD_BITS +: THRESHOLD_BITS] <= clamped;
-        end else if (target_singular_q && (target_q != PARAM_A0) && (target_q != PARAM_B0)) begin
-          models[target_layer_q*MODEL_BITS + target_q*PARAM_BITS +: PARAM_BITS] <= '0;
-        end else begin
-          models[target_layer_q*MODEL_BITS + target_q*PARAM_BITS +: PARAM_BITS] <= fixed;
+      for (int k = 0; k < LAYERS; k++) begin
+        if (young_active && (young_step == STEP_COUNT) && (young_layer == 2'(k))) begin
+          inliers[k*N_BITS +: N_BITS] <= count;
+        end
+        if (write_q && (target_layer_q == 2'(k))) begin
+          if (target_q == THRESHOLD) begin
+            thresholds[k*THRESHOLD_BITS +: THRESHOLD_BITS] <= clamped;
+          end else begin
+            for (int j = 0; j < MODEL_BITS / PARAM_BITS; j++) begin
+              if (target_q == 3'(j)) begin
+                if (target_singular_q && (target_q != PARAM_A0) && (target_q != PARAM_B0)) begin
+                  models[k*MODEL_BITS + j*PARAM_BITS +: PARAM_BITS] <= '0;
+                end else begin
+                  models[k*MODEL_BITS + j*PARAM_BITS +: PARAM_BITS] <= fixed;
+                end
+              end
+            end
+          end
         end
       end
     end

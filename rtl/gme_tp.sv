@@ -33,6 +33,10 @@ module gme_tp (
   // without an answer or after the test-port reset
   localparam logic [1:0] SETTLE_EDGES    = 2'd3;
 
+  // tp_clk edges that a seen answer waits, the crossing time of the core
+  // reset flag
+  localparam logic [1:0] HOLD_EDGES      = 2'd2;
+
   // --------------------------------------------------------------------------
   // Test-port side
   // --------------------------------------------------------------------------
@@ -44,6 +48,7 @@ module gme_tp (
   logic        core_reset_flag;
   logic        core_reset_seen;
   logic        answer_seen;
+  logic [1:0]  hold_count;
   logic [1:0]  settle_count;
   logic [31:0] scratch;
   logic [15:0] reset_count;
@@ -90,13 +95,15 @@ module gme_tp (
   // low, about four core cycles. The next request waits three tp_clk edges,
   // so that such an answer has come and gone through the synchronizer before
   // a new one is looked for. A request that arrives while the core reset is
-  // still seen is refused without being forwarded.
+  // still seen is refused without being forwarded. A waiting request ends on
+  // the core reset even when its answer has been seen, because the reset
+  // undid what the core did.
   assign crossing_free = (settle_count == 2'd0) && !answer_seen;
   assign forward       = !tp_ack && !request_level && tp_req && !local_access &&
                          !core_reset_seen && crossing_free;
   assign refuse        = !tp_ack && !request_level && tp_req && !local_access &&
                          core_reset_seen;
-  assign abandon       = request_level && !answer_seen && core_reset_seen;
+  assign abandon       = request_level && core_reset_seen;
 
   // Handshake
   always_ff @(posedge tp_clk or negedge tp_rst_n) begin
@@ -105,6 +112,7 @@ module gme_tp (
       tp_rdata      <= '0;
       tp_err        <= 1'b0;
       request_level <= 1'b0;
+      hold_count    <= '0;
       settle_count  <= SETTLE_EDGES;
       scratch       <= '0;
       reset_count   <= '0;
@@ -126,16 +134,22 @@ module gme_tp (
           tp_ack <= 1'b0;
         end
       end else if (request_level) begin
-        if (answer_seen) begin
-          tp_ack        <= 1'b1;
-          tp_rdata      <= answer_rdata;
-          tp_err        <= answer_err;
-          request_level <= 1'b0;
-        end else if (core_reset_seen) begin
+        // The answer can cross ahead of a core reset that came after the core
+        // acted. It is held until the reset flag would have crossed too.
+        if (abandon) begin
           tp_ack        <= 1'b1;
           tp_rdata      <= '0;
           tp_err        <= 1'b1;
           request_level <= 1'b0;
+          hold_count    <= '0;
+        end else if (hold_count == HOLD_EDGES) begin
+          tp_ack        <= 1'b1;
+          tp_rdata      <= answer_rdata;
+          tp_err        <= answer_err;
+          request_level <= 1'b0;
+          hold_count    <= '0;
+        end else if (answer_seen || (hold_count != 2'd0)) begin
+          hold_count <= hold_count + 2'd1;
         end
       end else if (tp_req) begin
         if (local_access) begin
