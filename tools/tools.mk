@@ -1,0 +1,123 @@
+# =============================================================================
+# tools.mk    Synthesis and layout commands of the team's tools
+# =============================================================================
+
+# Included by the project's Makefile, or run alone as make -f tools/tools.mk.
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LANES       ?= 4
+RUN         ?= lanes_$(LANES)
+RTL_FILES   ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+
+FLOW_DIR    = $(PROJECT_DIR)/build/flow/$(RUN)
+SYNTH_DIR   = $(FLOW_DIR)/synth
+RESULTS_DIR = $(FLOW_DIR)/results/ihp-sg13g2/gme/base
+REPORTS_DIR = $(FLOW_DIR)/reports/ihp-sg13g2/gme/base
+
+SYNTHESIS = gatesyn
+LAYOUT    = /usr/local/bin/laypnr
+PICTURES  = openroad
+
+# The stock flow with the team's layout tool and the synthesized netlist. It
+# would redo every stage on each call, since its own synthesis step leaves no
+# result behind, so the netlist is handed over here and marked as old.
+LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+                PROJECT_DIR=$(PROJECT_DIR) LANES=$(LANES) \
+                WORK_HOME=$(FLOW_DIR) \
+                OPENROAD_EXE=$(LAYOUT) \
+                SYNTH_NETLIST_FILES=$(SYNTH_DIR)/gme.v \
+                -o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
+
+.PHONY: tools-check synth floorplan place cts route finish defs picture check-floorplan layout-clean FORCE
+
+# -----------------------------------------------------------------------------
+# Tools of the machine image
+# -----------------------------------------------------------------------------
+
+tools-check:
+	for tool in signoff gatesyn laypnr poppy eqcheck openroad verilator; do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stamp changes only when the content of its inputs does, so a stage is
+# redone for a new input and not for a new date.
+SYNTH_INPUTS  = $(RTL_FILES) $(PROJECT_DIR)/tools/synthesis.tcl $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
+LAYOUT_INPUTS = $(wildcard $(PROJECT_DIR)/flow/*.tcl) $(PROJECT_DIR)/flow/config.mk \
+                $(wildcard $(PROJECT_DIR)/constraints/*.sdc) $(PROJECT_DIR)/tools/tools.mk
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	mkdir -p $(SYNTH_DIR)
+	cat $(SYNTH_INPUTS) | sha256sum > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+$(FLOW_DIR)/layout_inputs.sha: FORCE
+	mkdir -p $(FLOW_DIR)
+	cat $(LAYOUT_INPUTS) | sha256sum > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+$(SYNTH_DIR)/gme.v: $(SYNTH_DIR)/inputs.sha
+	mkdir -p $(SYNTH_DIR)
+	cd $(PROJECT_DIR) && $(SYNTHESIS) tools/synthesis.tcl $(LANES) $(SYNTH_DIR) $(RTL_FILES) \
+	  > $(SYNTH_DIR)/synthesis.log 2>&1
+
+synth: $(SYNTH_DIR)/gme.v
+
+# -----------------------------------------------------------------------------
+# Layout stages
+# -----------------------------------------------------------------------------
+
+# A new netlist or new layout settings start the layout afresh.
+$(RESULTS_DIR)/1_2_yosys.v: $(SYNTH_DIR)/gme.v $(FLOW_DIR)/layout_inputs.sha
+	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects
+	mkdir -p $(RESULTS_DIR)
+	cp $(PROJECT_DIR)/constraints/func.sdc $(RESULTS_DIR)/1_2_yosys.sdc
+	cp $(SYNTH_DIR)/gme.v $@
+
+floorplan: $(RESULTS_DIR)/1_2_yosys.v
+	cd $(PROJECT_DIR) && $(LAYOUT_FLOW) floorplan
+
+place: $(RESULTS_DIR)/1_2_yosys.v
+	cd $(PROJECT_DIR) && $(LAYOUT_FLOW) place
+
+cts: $(RESULTS_DIR)/1_2_yosys.v
+	cd $(PROJECT_DIR) && $(LAYOUT_FLOW) cts
+
+route: $(RESULTS_DIR)/1_2_yosys.v
+	cd $(PROJECT_DIR) && $(LAYOUT_FLOW) route
+
+finish: $(RESULTS_DIR)/1_2_yosys.v
+	cd $(PROJECT_DIR) && $(LAYOUT_FLOW) finish
+
+# DEF of each saved stage, beside its database.
+STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+         3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place 4_cts 5_route 6_final
+
+defs:
+	for stage in $(STAGES); do \
+	  database=$(RESULTS_DIR)/$$stage.odb; def=$(RESULTS_DIR)/$$stage.def; \
+	  if [ -f $$database ] && [ ! $$def -nt $$database ]; then \
+	    (cd $(PROJECT_DIR) && DATABASE=$$database DEF=$$def $(LAYOUT) -exit flow/write_def.tcl > $$def.log 2>&1) || exit 1; \
+	  fi; \
+	done
+
+# OpenROAD draws the placed DEF, since the layout tool draws no pictures.
+picture: defs
+	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen DEF=$(RESULTS_DIR)/3_place.def PICTURE=$(REPORTS_DIR)/placement.png \
+	  $(PICTURES) -no_splash -exit flow/picture.tcl > $(REPORTS_DIR)/placement.png.log 2>&1
+
+check-floorplan: defs
+	cd $(PROJECT_DIR) && python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/3_place.def \
+	  --config flow/config.mk --lanes $(LANES)
+
+layout-clean:
+	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects
