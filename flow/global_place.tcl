@@ -1,0 +1,30 @@
+# =============================================================================
+# global_place.tcl    Regions released and scan chains after global placement
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Regions
+# -----------------------------------------------------------------------------
+
+# The regions arrange the units in global placement only. The legalizer keeps
+# every cell outside a region out of it, repair buffers included, so they go
+# before repair and detailed placement; the cells stay where they were placed.
+set block [ord::get_db_block]
+
+foreach region [$block getRegions] {
+  foreach inst [$region getRegionInsts] {
+    $region removeInst $inst
+  }
+  odb::dbRegion_destroy $region
+}
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# The chains are stitched in placement order here, by the script that
+# SCAN_CHAINS_TCL names; without it the scan flip-flops keep their own output
+# on their scan input.
+if {[info exists ::env(SCAN_CHAINS_TCL)] && $::env(SCAN_CHAINS_TCL) ne ""} {
+  source $::env(SCAN_CHAINS_TCL)
+}

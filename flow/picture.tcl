@@ -1,0 +1,24 @@
+# =============================================================================
+# picture.tcl    Placement picture from the placed DEF
+# =============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+  read_lef $sram/lef/$macro.lef
+}
+read_def $::env(DEF)
+
+# Cells and macros, without signal wires, supply grid or regions. The
+# display controls need the viewer, which gui::show opens off screen.
+gui::show {
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Misc/Regions" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::fit
+  save_image -resolution 2.0 $::env(PICTURE)
+} false
