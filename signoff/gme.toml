@@ -6,9 +6,9 @@ include = "signoff/gme.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/gme/synth.v"
-def   = "build/gme/final.def"
-gds   = "build/gme/final.gds"
+synth = "build/flow/lanes_4/synth/gme.v"
+def   = "build/flow/lanes_4/results/ihp-sg13g2/gme/base/6_final.def"
+gds   = "build/flow/lanes_4/results/ihp-sg13g2/gme/base/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -52,8 +52,21 @@ workload = "test=virus"
 from_ns  = "fit_start_ns"
 to_ns    = "fit_end_ns"
 
+# The RTL declares the scan ports but leaves scan_en and scan_in unloaded and
+# ties scan_out low. The layout swaps in scan flip-flops, synchronizer stages
+# included, joins every scan enable to scan_en and stitches 16 chains from
+# scan_in to scan_out after the first global placement.
 [[inserted]]
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "scan_en"]
 hold   = { scan_en = 0, scan_mode = 0 }
 stage  = "layout"
-reason = "scan chains are stitched in placement order after the first global placement"
+reason = "scan flip-flops and 16 chains from scan_in to scan_out are added in the layout"
+
+# -----------------------------------------------------------------------------
+# Decks
+# -----------------------------------------------------------------------------
+
+# The kit's extra rules run on one core and take over an hour on this die;
+# the main rules run on every run, the extra ones at a release.
+[decks]
+extra_rules = false

@@ -1,0 +1,56 @@
+# =============================================================================
+# Makefile    Build, check and sign off the motion estimator
+# =============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+LANES       ?= 4
+SIGNOFF     ?= signoff
+CONFIG       = signoff/gme.toml
+SIGNOFF_OUT  = $(PROJECT_DIR)/build/signoff
+
+include tools/tools.mk
+
+.PHONY: all ci cases bench mutants early signoff clean
+
+all: ci
+
+# -----------------------------------------------------------------------------
+# Reference model and cases
+# -----------------------------------------------------------------------------
+
+# The cases are committed; this target rebuilds them from the generator.
+cases:
+	python3 model/gen_cases.py --lanes $(LANES)
+
+# -----------------------------------------------------------------------------
+# Function
+# -----------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+# -----------------------------------------------------------------------------
+# Layout checks before routing
+# -----------------------------------------------------------------------------
+
+early: defs
+	$(SIGNOFF) run $(CONFIG) --early $(RESULTS_DIR)/3_place.def --out $(SIGNOFF_OUT)/early
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+ci: tools-check bench mutants place early check-floorplan route
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+signoff: finish defs
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full
+
+clean:
+	rm -rf $(PROJECT_DIR)/build/signoff $(PROJECT_DIR)/build/flow

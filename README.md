@@ -1,0 +1,70 @@
+# Ischitella-GME
+
+Ischitella-GME is the global and parallax-layer motion estimator of a 1080p
+frame-rate converter. It takes the block matcher's 8,160 vectors of a frame on
+its north stream, fits up to four affine motion layers to them in eight
+fit-relabel passes, and sends the layer parameters and a label for every
+16 x 16 block to the interpolator on its south stream. It is one flat block,
+`gme`, in IHP SG13G2 at 130 MHz, with 18 SRAM macros.
+
+![Placed layout](runs/gme_placed.png)
+
+## Targets and results
+
+Figures name the run (listed in `runs/README.rst`) and the commit that gave
+them. The design is not signed off: the whole sign-off has not yet passed.
+
+| Target | Specification | Result | Run, commit |
+|---|---|---|---|
+| Core clock, setup at the slow corner | 7.692 ns, slack >= 0 | +0.031 ns, flow's extraction | l4-route-1, ba11842 |
+| Hold at the fast corner | slack >= 0 | +0.083 ns, flow's extraction | l4-route-1, ba11842 |
+| Placed setup slack | >= -0.38 ns (5% of the period) | +0.185 ns | l4-route-1, ba11842 |
+| Frame latency, eight passes | <= 20,000 cycles | 18,590 cycles | bench `test=workload`, e295b3c |
+| Size | about 105,000 cells (planned) | 120,396 cells at `LANES` = 4 | trial synthesis, f7d8087 |
+| Outline | 4:1 at 62% starting utilization | die 4974.24 x 1243.62 um, core at 62.0% | l4-route-1, ba11842 |
+| Router DRC | none | 0 | l4-route-1, ba11842 |
+| Sign-off early check, three modes | no failure | no failure (PARTIAL) | early on l4-route-1, ba11842 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | mutants, e295b3c |
+| Clock skew and insertion | 0.6 ns, 3.0 ns | not yet measured by the project's script | |
+| Static IR drop at virus power | 1.6% a rail | not yet run | |
+| DRC and LVS of the GDS | clean | not yet run | |
+
+`LANES` is 4: it is the smallest count that meets the latency and the nearest
+to the planned size (`runs/trial_synthesis.rst`). This block is one flat
+level, so its flat timing is the level's own timing.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog of the block, one module per file |
+| `doc/` | Specification, interface, verification plan, design review |
+| `model/` | Bit-exact reference model and the case generator |
+| `tests/cases/` | Generated cases read by the bench |
+| `tb/` | Self-checking top-level bench |
+| `constraints/` | SDC for the modes `func`, `scan` and `bist` |
+| `flow/` | Floorplan, pin, power-grid, placement and clock scripts |
+| `scripts/` | The project's own checks |
+| `signoff/` | Sign-off configuration and open items |
+| `tools/` | The commands of the team's synthesis, layout, simulation and equivalence tools |
+| `runs/` | Table and records of the runs |
+
+## Tools
+
+The project needs the installed sign-off command `signoff`, which judges the
+design; only its verdict SIGNOFF PASS counts as signed off. Synthesis, layout,
+simulation and equivalence run on the team's tools, whose versions, commands
+and the step each runs are given in `tools/README.rst`. OpenROAD draws the
+pictures, and the OpenROAD flow scripts in `$FLOW_HOME` with the IHP SG13G2
+kit in `$PDK_ROOT` carry the layout.
+
+## Test command
+
+```
+make ci
+```
+
+runs the sign-off command's lock, design and bench checks and its mutants,
+synthesis and placement at full size, the sign-off command's early check on
+the placed design, and the floorplan check. `make signoff` rebuilds every
+result from a clean checkout and runs the whole sign-off.
