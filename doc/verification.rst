@@ -49,11 +49,19 @@ virus          Host models for four layers, ``ERR_MAX``, ``T_MIN`` and
                ``T_MAX`` at 4095, a field inverted from each block to the
                next block of the same lane, two passes
 config         Register writes and reads, defaults, unknown and read-only
-               addresses, and a ``LAMBDA`` write sent after a frame's last
-               beat, which must act on the next frame only
+               addresses, every ``MODEL`` word written by configuration word,
+               read back and used as a host layer, and a write of each
+               processing register sent right after a frame's last beat,
+               which would change that frame and must act on the next one
+               only, and a read behind the first two beats of a frame that
+               waits for the field
 stalls         Three frames for random stalls and a long ``s_ready`` low
-hist_word      A static field whose vectors alternate between the two bins
-               of one histogram word
+hist_word      Two static fields whose vectors alternate between the two
+               bins of one histogram word, then three fields with
+               ``SEED_MIN`` = 41: a peak of 40 blocks passed by a later peak
+               of 41 and dropped, two motions whose smaller one holds 40
+               blocks, and a largest peak passed by a later one a block
+               larger
 frame_errors   An abandoned frame of one motion, then a frame of four motions
                of 4,000, 2,500, 1,160 and 500 blocks, a long frame, stray
                beats of kind 0 and 3, and reads of ``ERR_FRAME``
@@ -76,13 +84,19 @@ test=virus         Power-virus activity; prints ``fit_start_ns`` and
 test=config        Replies, defaults, working-set timing, test-port access
 test=stalls        Random stalls on both streams, ``s_ready`` low across two
                    frames, the next frame offered at once
-test=hist_word     Counts of one histogram word under read-write collisions
+test=hist_word     Counts of one histogram word under read-write collisions,
+                   order and least count of the seed's peaks
 test=resets        Each reset alone in mid-traffic, a short ``rst_n`` pulse,
-                   ``rst_n`` 0 to 3 ``tp_clk`` cycles after a test-port
-                   request, an access in the first cycle after each reset
+                   ``rst_n`` 0 to 6 ``tp_clk`` cycles after a test-port
+                   write and after a read of an unknown core address, an
+                   access in the first cycle after each reset, and status
+                   replies held behind ``s_ready`` low, which a core reset
+                   drops
 test=frame_errors  Abandoned, short and long frames and stray beats
-test=bist          March C- passes on all 18 macros
-test=bist_fault    A stuck bit in one label macro's model is reported
+test=bist          A core reset stops a running BIST and clears its state,
+                   then March C- passes on all 18 macros
+test=bist_fault    As bist, and a stuck bit in one label macro's model is
+                   reported
 =================  ===========================================================
 
 Every run that sends a frame's parameters with ``s_ready`` never low prints

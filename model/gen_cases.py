@@ -294,11 +294,29 @@ def case_virus(lanes, report):
 
 
 # Frame 2 takes host layers for the background, the band, an isolated pair of
-# blocks (two inliers) and a motion that no block has (no inliers).
+# blocks (two inliers) and a motion that no block has (no inliers). Every
+# parameter is non-zero, so that each MODEL write shows.
 CONFIG_PAIR   = (-400, 400)
 CONFIG_BLOCKS = (1500, 4321)
-CONFIG_MODELS = [(-128, 51, 0, 192, 0, 51), (-2880, 0, 0, 0, 0, 0),
-                 (-6400, 0, 0, 6400, 0, 0), (24000, 0, 0, 24000, 0, 0)]
+CONFIG_MODELS = [(-128, 51, 2, 192, -2, 51), (-2880, 3, -3, 5, -4, 4),
+                 (-6400, 6, -5, 6400, 7, -6), (24000, -9, 10, 24000, 11, -12)]
+
+# Host layer 0 written right after frame 0's last beat, which would change
+# frame 0 if it acted there
+CONFIG_LAYER_LATE = (-160, 20, 0, 96, 0, 20)
+
+# Processing registers written right after frame 1's last beat. Each would
+# change frame 1 if it acted there, and acts on frame 2.
+CONFIG_LATE = [
+    (gme.LAMBDA,    0x00010006),
+    (gme.T_MIN,     0xABC00028),
+    (gme.T_MAX,     20),
+    (gme.ERR_MAX,   600),
+    (gme.K_R,       0xC0),
+    (gme.SEED_MIN,  0x1FFF),
+    (gme.SEED_CTRL, 0xF1),
+    (gme.PASSES,    3),
+]
 
 
 def config_frames(rng):
@@ -319,7 +337,19 @@ def config_frames(rng):
     return [first, second, third]
 
 
-def config_stream(frames, lambda_at):
+def add_with_late_writes(stream, beats, writes, early):
+    # Writes named in early go one beat before the frame's last beat instead
+    stream.add(beats[:-1])
+    for address, value in writes:
+        if address in early:
+            stream.write(address, value)
+    stream.add(beats[-1:])
+    for address, value in writes:
+        if address not in early:
+            stream.write(address, value)
+
+
+def config_stream(frames, early=(), left_out=()):
     stream = Stream(0xC000)
     defaults = [gme.ID, gme.LAMBDA, gme.K_R, gme.T_MIN, gme.T_MAX, gme.ERR_MAX,
                 gme.PASSES, gme.SEED_CTRL, gme.SEED_MIN, gme.ERR_FRAME, gme.ERR_CONFIG]
@@ -349,7 +379,8 @@ def config_stream(frames, lambda_at):
     beats = frame_beats(frames[0].words)
     stream.add(beats[:3000])
     stream.write(gme.T_MAX, 0x12345060)
-    stream.add(beats[3000:])
+    layer_writes = [(gme.MODEL + j, value & 0xFFFF) for j, value in enumerate(CONFIG_LAYER_LATE)]
+    add_with_late_writes(stream, beats[3000:], layer_writes, early)
 
     # frame 1, written during the frame
     stream.write(gme.SEED_CTRL, 0)
@@ -362,47 +393,60 @@ def config_stream(frames, lambda_at):
     stream.add(beats[1:2500])
     stream.write(gme.SEED_MIN, 0x12028)
     stream.read(gme.SEED_MIN)
-    stream.add(beats[2500:-1])
-    if lambda_at == "early":
-        stream.write(gme.LAMBDA, 0x00010006)
-    stream.add(beats[-1:])
 
     # These follow frame 1's last beat at once, so they arrive while frame 1 is
     # still in its seed and passes, and must act on frame 2 only.
-    if lambda_at == "late":
-        stream.write(gme.LAMBDA, 0x00010006)
-    stream.write(gme.SEED_CTRL, 0xF1)
-    stream.write(gme.PASSES, 3)
-    for layer, model in enumerate(CONFIG_MODELS):
-        for j, value in enumerate(model):
-            stream.write(gme.MODEL + 6 * layer + j, value & 0xFFFF)
-    stream.read(gme.LAMBDA)
-    stream.read(gme.K_R)
-    stream.read(gme.T_MAX)
-    stream.add(frame_beats(frames[2].words))
+    late = [(address, value) for address, value in CONFIG_LATE if address not in left_out]
+    late += [(gme.MODEL + 6 * layer + j, value & 0xFFFF)
+             for layer, model in enumerate(CONFIG_MODELS) for j, value in enumerate(model)]
+    add_with_late_writes(stream, beats[2500:], late, early)
+    for address in (gme.LAMBDA, gme.K_R, gme.T_MIN, gme.T_MAX, gme.ERR_MAX, gme.PASSES,
+                    gme.SEED_CTRL, gme.SEED_MIN):
+        stream.read(address)
+    for address in range(gme.MODEL, gme.MODEL + 6 * LAYERS):
+        stream.read(address)
+
+    # The first pair waits for frame 1's passes with the second in the input
+    # behind it, and this read waits behind both
+    beats = frame_beats(frames[2].words)
+    stream.add(beats[:2])
+    stream.read(gme.ID)
+    stream.add(beats[2:])
     stream.read(gme.ERR_FRAME)
     stream.read(gme.ERR_CONFIG)
     stream.read(gme.ID)
     return stream.beats
 
 
+def frame_packets(block, number):
+    result = block.frames[number]
+    return gme.parameter_packet(result), gme.label_packet(result)
+
+
 def case_config(lanes, report):
     frames = config_frames(random.Random(41))
-    beats  = config_stream(frames, "late")
+    beats  = config_stream(frames)
+    late   = gme.Gme().run(beats)
 
-    late  = gme.Gme().run(beats)
-    early = gme.Gme().run(config_stream(frames, "early"))
-    never = gme.Gme().run(config_stream(frames, None))
+    def moved(other, number):
+        return sum(x != y for x, y in zip(late.frames[number].labels, other.frames[number].labels))
 
-    def moved(a, b, number):
-        return sum(x != y for x, y in zip(a.frames[number].labels, b.frames[number].labels))
+    # Each late write, acting one beat early, changes the frame before
+    for address in [address for address, _ in CONFIG_LATE] + [gme.MODEL]:
+        number = 0 if address == gme.MODEL else 1
+        early  = gme.Gme().run(config_stream(frames, early={address}))
+        name   = gme.REGISTERS[address][0] if address != gme.MODEL else "MODEL"
+        params = sum(x != y for x, y in zip(frame_packets(early, number)[0],
+                                            frame_packets(late, number)[0]))
+        report.append(f"  config: {name} acting one beat early changes {params} parameter "
+                      f"beats and {moved(early, number)} labels of frame {number}")
+        assert frame_packets(early, number) != frame_packets(late, number), name
+        assert frame_packets(early, 2) == frame_packets(late, 2), name
 
-    report.append(f"  config: LAMBDA acting one beat early moves {moved(early, late, 1)} "
-                  f"labels of frame 1 and {moved(early, late, 2)} of frame 2")
-    report.append(f"  config: without the LAMBDA write {moved(never, late, 2)} labels "
+    never = gme.Gme().run(config_stream(frames, left_out={gme.LAMBDA}))
+    report.append(f"  config: without the LAMBDA write {moved(never, 2)} labels "
                   f"of frame 2 differ")
-    assert moved(early, late, 1) > 0 and moved(early, late, 2) == 0
-    assert moved(never, late, 2) > 0
+    assert moved(never, 2) > 0
     return beats, [(1, frames[1]), (2, frames[2])]
 
 
@@ -449,14 +493,58 @@ def hist_frame(rng, low_target, stray):
     return words
 
 
+# Peak frames after the two word frames: each peak's bin (bx, by), its blocks
+# (None for all the others, a block range, or a rectangle x, y, width, height
+# with extra blocks on its top row) and the count changes that must change
+# the seed. SEED_MIN is 41. In the first frame the background bin comes first
+# in raster order, then a peak of 40 that a later peak of 41 passes, and a
+# third that ties with it. The second has two motions, the smaller of 40
+# blocks. In the third the largest peak comes first and is passed by a later
+# one a block larger.
+SEED_LEAST  = 41
+PEAK_FRAMES = [
+    [((16, 10), None, ()), ((6, 20), (10, 5, 8, 5, 0), (1, 2)),
+     ((24, 24), (50, 20, 8, 5, 1), (-1,)), ((12, 28), (90, 40, 8, 5, 1), (-1,))],
+    [((20, 12), None, ()), ((8, 26), (30, 50, 8, 5, 0), (1, 2))],
+    [((10, 14), None, (1,)), ((22, 18), range(0, 4077), (-1,)),
+     ((4, 28), (100, 60, 7, 1, 0), ())],
+]
+
+
+def peak_frame(rng, peaks):
+    def motion(bin_x, bin_y):
+        # near the bin's centre, 32 * b - 496, and well inside the bin
+        return (32 * bin_x - 496 + rng.randint(-8, 8),
+                32 * bin_y - 496 + rng.randint(-8, 8))
+
+    owner = [0] * BLOCKS
+    for index, (_, area, _) in enumerate(peaks):
+        if isinstance(area, range):
+            for b in area:
+                owner[b] = index
+        elif area is not None:
+            x0, y0, width, height, extra = area
+            for b in range(BLOCKS):
+                x, y = b % COLUMNS, b // COLUMNS
+                inside = x0 <= x < x0 + width and y0 <= y < y0 + height
+                if inside or (y == y0 and x0 + width <= x < x0 + width + extra):
+                    owner[b] = index
+    return [gme.encode_vector(*motion(*peaks[index][0]), rng.randint(*INLIER_ERR))
+            for index in owner]
+
+
 def case_hist_word(lanes, report):
     rng    = random.Random(53)
     fields = [hist_frame(rng, BLOCKS // 2, stray=0),
               hist_frame(rng, BLOCKS // 2 - 1, stray=1)]
+    peaks  = [peak_frame(rng, frame) for frame in PEAK_FRAMES]
     stream = Stream(0x4800)
     stream.write(gme.PASSES, 1)
     stream.write(gme.T_MAX, 16)
     for words in fields:
+        stream.add(frame_beats(words))
+    stream.write(gme.SEED_MIN, SEED_LEAST)
+    for words in peaks:
         stream.add(frame_beats(words))
     stream.read(gme.ID)
 
@@ -476,6 +564,24 @@ def case_hist_word(lanes, report):
                       f"{counts[529]}, seed bin {gme.find_peaks(counts, work[gme.SEED_MIN])[0]}")
     report.append(f"  hist_word: one-vote errors caught {sorted(caught)}")
     assert len(caught) == 4, caught
+
+    # Peak frames: each listed change of a count, made up from another bin,
+    # changes the seed
+    work[gme.SEED_MIN] = SEED_LEAST
+    for number, (words, frame) in enumerate(zip(peaks, PEAK_FRAMES), start=len(fields)):
+        counts   = histogram(words)
+        expected = gme.seed(counts, work)
+        bins     = [by * 32 + bx for (bx, by), _, _ in frame]
+        found    = gme.find_peaks(counts, work[gme.SEED_MIN])
+        report.append(f"  hist_word frame {number}: counts {[counts[b] for b in bins]}, "
+                      f"layers from bins {found}, live mask {expected[1]:04b}")
+        assert sum(counts[b] for b in bins) == BLOCKS
+        for position, (_, _, steps) in enumerate(frame):
+            for step in steps:
+                changed = list(counts)
+                changed[bins[position]] += step
+                changed[bins[-1 if position == 0 else 0]] -= step
+                assert gme.seed(changed, work) != expected, (number, bins[position], step)
     return stream.beats, []
 
 

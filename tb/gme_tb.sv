@@ -992,18 +992,19 @@ module gme_tb;
     check_counters();
   endtask
 
-  // A test-port write whose core reset comes a number of tp_clk cycles after
-  // it is raised. A request still waiting at the reset must end with tp_err
-  // within three tp_clk cycles, and the write must not act after the reset.
+  // A test-port request whose core reset comes a number of tp_clk cycles
+  // after it is raised. The write must not act after the reset.
   int reset_errors = 0;
 
-  task automatic request_across_reset(input int delay_cycles, input real pulse_ns);
+  task automatic request_across_reset(input bit write, input logic [7:0] address,
+                                      input logic [31:0] data, input logic answer_error,
+                                      input int delay_cycles, input real pulse_ns);
     logic [31:0] rdata;
     logic        error;
     real         reset_ns;
     real         ack_ns;
 
-    tp_raise(1'b1, REG_LAMBDA, 32'h0000_0ABC);
+    tp_raise(write, address, data);
     fork
       begin
         repeat (delay_cycles) @(negedge tp_clk);
@@ -1017,17 +1018,24 @@ module gme_tb;
         ack_ns = $realtime - TP_PERIOD_NS / 2.0;
       end
     join
-    check_reset_answer(reset_ns, ack_ns, error, rdata);
+    check_reset_answer(reset_ns, ack_ns, error, rdata, answer_error);
     tp_release();
 
     repeat (TP_RESET_SETTLE) @(negedge tp_clk);
     tp_read_check(REG_LAMBDA, LAMBDA_RESET);
   endtask
 
-  // ack_ns is the rising edge of tp_clk that raised tp_ack
+  // ack_ns is the rising edge of tp_clk that raised tp_ack. A request waits
+  // until the edge two cycles before that one. A reset before that edge
+  // must end it with tp_err within three cycles, and a later one leaves the
+  // core's own answer.
   task automatic check_reset_answer(input real reset_ns, input real ack_ns,
-                                    input logic error, input logic [31:0] rdata);
-    if (ack_ns > reset_ns) begin
+                                    input logic error, input logic [31:0] rdata,
+                                    input logic answer_error);
+    bit ended;
+
+    ended = reset_ns < ack_ns - 2.0 * TP_PERIOD_NS;
+    if (ended) begin
       if (ack_ns > reset_ns + TP_RESET_WINDOW * TP_PERIOD_NS) begin
         fail($sformatf("request ended %0.1f ns after the core reset, later than %0d tp_clk cycles",
                        ack_ns - reset_ns, TP_RESET_WINDOW));
@@ -1036,8 +1044,14 @@ module gme_tb;
         fail($sformatf("request waiting at the core reset ended without tp_err, %0.1f ns after it",
                        ack_ns - reset_ns));
       end
+    end else if (error !== answer_error) begin
+      fail($sformatf("request answered %0.1f ns after a core reset in its last two cycles gave tp_err %b, expected %b",
+                     ack_ns - reset_ns, error, answer_error));
     end
-    reset_errors += (error === 1'b1);
+    if (error === 1'b1 && rdata !== '0) begin
+      fail($sformatf("request ended with tp_err and tp_rdata %08h", rdata));
+    end
+    reset_errors += ended;
   endtask
 
   // A core read raised in the first tp_clk cycle after a core reset may end
@@ -1092,6 +1106,57 @@ module gme_tb;
     tp_read_check(REG_TP_STATUS, 32'h0);
   endtask
 
+  // Adds a configuration read to the case's north beats, and its reply to
+  // the expected status beats when one must be sent
+  task automatic add_read(input logic [7:0] address, input logic [15:0] tag,
+                          input bit answered, input logic [31:0] data);
+    north_words[north_size] = {2'b00, KIND_CONFIG, 1'b0, 7'd0, address, tag, 32'd0};
+    north_size++;
+    if (answered) begin
+      status_words[status_size] = {8'd0, address, tag, data};
+      status_size++;
+    end
+  endtask
+
+  // Replies that wait behind a held s_ready when the core reset comes are
+  // never sent, and reads offered from the first cycle after it are answered
+  task automatic lost_replies_reset();
+    int first;
+    int sent;
+
+    // Eight reads fill the reply queue and the input
+    south_mode = SOUTH_HOLD;
+    first      = north_size;
+    for (int i = 0; i < 8; i++) begin
+      add_read(REG_ID, 16'hB000 + 16'(i), 1'b0, 32'h0);
+    end
+    sent = north_sent;
+    fork
+      send_north(first, north_size, 1'b0);
+      begin
+        repeat (200) @(negedge clk);
+        #1;
+        north_stop = 1'b1;
+        rst_n      = 1'b0;
+      end
+    join
+    north_stop = 1'b0;
+    if (north_sent - sent < 5) begin
+      fail($sformatf("only %0d of eight reads taken behind a held s_ready", north_sent - sent));
+    end
+    repeat (5) @(negedge clk);
+    south_mode = SOUTH_READY;
+    rst_n      = 1'b1;
+
+    first = north_size;
+    add_read(REG_ID,     16'hB100, 1'b1, ID_VALUE);
+    add_read(REG_LAMBDA, 16'hB101, 1'b1, LAMBDA_RESET);
+    add_read(REG_FRAMES, 16'hB102, 1'b1, 32'h0);
+    add_read(REG_STATUS, 16'hB103, 1'b1, 32'h0);
+    send_north(first, north_size, 1'b1);
+    wait_outputs();
+  endtask
+
   task automatic run_resets();
     logic [31:0] rdata;
     logic        error;
@@ -1131,9 +1196,12 @@ module gme_tb;
     end
     pulse_core_reset(4);
 
-    // rst_n 0 to 3 tp_clk cycles after a test-port write
-    for (int k = 0; k < 4; k++) begin
-      request_across_reset(k, 3 * period_ns);
+    // rst_n 0 to 6 tp_clk cycles after a test-port write, and after a read
+    // of an unknown core address, which ends with tp_err either way
+    repeat (TP_RESET_SETTLE) @(negedge tp_clk);
+    for (int k = 0; k < 7; k++) begin
+      request_across_reset(1'b1, REG_LAMBDA, 32'h0000_0ABC, 1'b0, k, 3 * period_ns);
+      request_across_reset(1'b0, UNKNOWN_ADDRESSES[0], 32'h0, 1'b1, k, 3 * period_ns);
     end
 
     // A 15 ns pulse between two tp_clk edges while a request waits, then a
@@ -1154,7 +1222,7 @@ module gme_tb;
         if (error !== 1'b1) begin
           fail("request waiting at a 15 ns core reset ended without tp_err");
         end
-        check_reset_answer(reset_ns, ack_ns, error, rdata);
+        check_reset_answer(reset_ns, ack_ns, error, rdata, 1'b0);
         tp_release();
         repeat (TP_RESET_SETTLE) @(negedge tp_clk);
         tp_read_check(REG_LAMBDA, LAMBDA_RESET);
@@ -1165,6 +1233,9 @@ module gme_tb;
       end
     join
     wait_outputs();
+    check_counters();
+
+    lost_replies_reset();
     check_counters();
   endtask
 
@@ -1184,7 +1255,15 @@ module gme_tb;
     rst_n    = 1'b1;
     repeat (TP_RESET_SETTLE) @(negedge tp_clk);
 
+    // A core reset while the BIST runs stops it and clears its state
     tp_read_check(REG_BIST_STATE, 32'h0);
+    tp_write(REG_BIST_CTRL, 32'h1);
+    tp_read_check(REG_BIST_STATE, 32'h1);
+    pulse_core_reset(4);
+    repeat (TP_RESET_SETTLE) @(negedge tp_clk);
+    tp_read_check(REG_BIST_STATE, 32'h0);
+    tp_read_check(REG_BIST_FAIL, 32'h0);
+
     tp_write(REG_BIST_CTRL, 32'h1);
     tp_read_check(REG_BIST_CTRL, 32'h0);
 
