@@ -54,7 +54,10 @@ config         Register writes and reads, defaults, unknown and read-only
                processing register sent right after a frame's last beat,
                which would change that frame and must act on the next one
                only, and a read behind the first two beats of a frame that
-               waits for the field
+               waits for the field. Two more frames take host layers under
+               the live masks 0b1100 and 0b1010. Each layer's model matches
+               a region and a caption does not move, so a label on a layer
+               outside the mask would show
 stalls         Three frames for random stalls and a long ``s_ready`` low
 hist_word      Two static fields whose vectors alternate between the two
                bins of one histogram word, then three fields with
@@ -81,7 +84,8 @@ test=smoke         Every south beat of the smoke case
 test=workload      Three frames back to back; prints the frame latency
 test=virus         Power-virus activity; prints ``fit_start_ns`` and
                    ``fit_end_ns`` around the passes
-test=config        Replies, defaults, working-set timing, test-port access
+test=config        Replies, defaults, working-set timing, live masks with
+                   gaps, test-port access
 test=stalls        Random stalls on both streams, ``s_ready`` low across two
                    frames, the next frame offered at once
 test=hist_word     Counts of one histogram word under read-write collisions,

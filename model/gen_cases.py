@@ -319,6 +319,44 @@ CONFIG_LATE = [
 ]
 
 
+# Frames 3 and 4 take host layers for the panel, the vehicle, the crowd and
+# the background under live masks without layer 0, so that their labels show
+# whether the relabel can pick a layer that is not live. The host models are
+# a few quarter-pel off, so that the live layers still move in the fit.
+GAP_MASKS  = (0b1100, 0b1010)
+GAP_PASSES = 2
+GAP_OFFSET = (4, -3)
+
+
+def gap_regions():
+    return [
+        Region("caption",     rows(62, 67),              (   0.0,    0.0,    0.0,    0.0,    0.0,    0.0)),
+        Region("panel",       rectangle(6, 4, 32, 24),   (-220.0,    0.0,    0.0,  140.0,    0.0,    0.0)),
+        Region("vehicle",     ellipse(92, 22, 18, 12),   ( 180.0,    0.1,    0.0, -100.0,    0.0,    0.1)),
+        Region("crowd",       rectangle(40, 34, 44, 22), (  90.0,    0.0,  -0.05,  210.0,   0.05,    0.0)),
+        Region("background",  everywhere(),              ( -60.0,    0.2,    0.0,  -40.0,    0.0,    0.2)),
+    ]
+
+
+def gap_models():
+    models = []
+    for region in gap_regions()[1:]:
+        tx, ax, ay, ty, bx, by = region.motion
+        models.append((round(16 * (tx + GAP_OFFSET[0])), round(256 * ax), round(256 * ay),
+                       round(16 * (ty + GAP_OFFSET[1])), round(256 * bx), round(256 * by)))
+    return models
+
+
+def gap_frame(rng, mask):
+    # A region is checked when its own layer is live. The caption has no
+    # layer, so its blocks are outliers of whichever live layer labels them.
+    frame = smooth_field(gap_regions(), rng)
+    frame.regions = [Region(region.name, region.shape, region.motion,
+                            index > 0 and bool(mask >> (index - 1) & 1))
+                     for index, region in enumerate(frame.regions)]
+    return frame
+
+
 def config_frames(rng):
     first = smooth_field(smoke_regions()[1:], rng)
     second = smooth_field([
@@ -334,7 +372,7 @@ def config_frames(rng):
     for b in CONFIG_BLOCKS:
         third.words[b] = gme.encode_vector(*CONFIG_PAIR, 100)
         third.owner[b] = None
-    return [first, second, third]
+    return [first, second, third] + [gap_frame(rng, mask) for mask in GAP_MASKS]
 
 
 def add_with_late_writes(stream, beats, writes, early):
@@ -414,8 +452,57 @@ def config_stream(frames, early=(), left_out=()):
     stream.add(beats[2:])
     stream.read(gme.ERR_FRAME)
     stream.read(gme.ERR_CONFIG)
+
+    # frames 3 and 4, host layers under live masks with gaps
+    stream.write(gme.PASSES, GAP_PASSES)
+    for layer, model in enumerate(gap_models()):
+        for j, value in enumerate(model):
+            stream.write(gme.MODEL + 6 * layer + j, value & 0xFFFF)
+    for mask, frame in zip(GAP_MASKS, frames[3:]):
+        stream.write(gme.SEED_CTRL, mask << 4 | 1)
+        stream.add(frame_beats(frame.words))
+    stream.read(gme.SEED_CTRL)
     stream.read(gme.ID)
     return stream.beats
+
+
+class FrameRecorder(gme.Gme):
+    # Keeps each frame's working set, histogram and field
+
+    def reset(self):
+        super().reset()
+        self.inputs = []
+
+    def close_frame(self):
+        histogram = [h0 + h1 for h0, h1 in zip(*self.histogram)]
+        vectors   = [gme.decode_vector(word) for word in self.field]
+        self.inputs.append((dict(self.registers), histogram, vectors))
+        super().close_frame()
+
+
+def check_gap_masks(block, numbers, report):
+    # Each layer left out of the mask, made a candidate with its host model
+    # or with a zero model, must take labels.
+    for number in numbers:
+        work, histogram, vectors = block.inputs[number]
+        mask   = work[gme.SEED_CTRL] >> 4 & 0xF
+        labels = block.frames[number].labels
+        assert work[gme.SEED_CTRL] & 1 and mask & 0b11 != 0b11, (number, mask)
+        assert all(mask >> k & 1 for k in labels), number
+        for k in [k for k in range(LAYERS) if not mask >> k & 1]:
+            for model in ("host", "zero"):
+                other = dict(work)
+                other[gme.SEED_CTRL] |= 1 << (4 + k)
+                if model == "zero":
+                    for j in range(6):
+                        other[gme.MODEL + 6 * k + j] = 0
+                result = gme.run_frame(number, histogram, vectors, other)
+                moved  = sum(x != y for x, y in zip(labels, result.labels))
+                taken  = result.labels.count(k)
+                report.append(f"  config frame {number}: live {mask:04b}, layer {k} with a "
+                              f"{model} model as a candidate takes {taken} labels, "
+                              f"{moved} labels differ")
+                assert taken > 0, (number, k, model)
 
 
 def frame_packets(block, number):
@@ -426,7 +513,7 @@ def frame_packets(block, number):
 def case_config(lanes, report):
     frames = config_frames(random.Random(41))
     beats  = config_stream(frames)
-    late   = gme.Gme().run(beats)
+    late   = FrameRecorder().run(beats)
 
     def moved(other, number):
         return sum(x != y for x, y in zip(late.frames[number].labels, other.frames[number].labels))
@@ -447,7 +534,9 @@ def case_config(lanes, report):
     report.append(f"  config: without the LAMBDA write {moved(never, 2)} labels "
                   f"of frame 2 differ")
     assert moved(never, 2) > 0
-    return beats, [(1, frames[1]), (2, frames[2])]
+
+    check_gap_masks(late, range(3, 3 + len(GAP_MASKS)), report)
+    return beats, [(number, frames[number]) for number in range(1, len(frames))]
 
 
 # Bins 528 and 529 share word 264 of the histogram macros
