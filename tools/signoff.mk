@@ -1,0 +1,178 @@
+# =============================================================================
+# signoff.mk    Equivalence, route check, views and netlist simulations
+# =============================================================================
+
+# Included after tools.mk, whose folders and tool names it uses.
+EQUIVALENCE = eqcheck
+SIMULATOR   = poppy
+
+CHECK_DIR = $(PROJECT_DIR)/build/signoff_tools/$(RUN)
+VIEWS_DIR = $(PROJECT_DIR)/build/views
+
+# Threads of each tool run, kept low so that a sign-off run fits beside it.
+CHECK_THREADS = 6
+
+.PHONY: routed-netlist equivalence check-route views reset-x netlist-bist
+
+# -----------------------------------------------------------------------------
+# Kit views
+# -----------------------------------------------------------------------------
+
+KIT_CELL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+KIT_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_LIB_DIR  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+KIT_MACROS   = RM_IHPSG13_1P_512x64_c2_bm_bist \
+               RM_IHPSG13_1P_256x16_c2_bm_bist \
+               RM_IHPSG13_2P_512x32_c2_bm_bist
+RCX_RULES    = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# Cell library first, since it sets the units.
+LIBS_slow    = $(KIT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(foreach macro,$(KIT_MACROS),$(KIT_SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+LIBS_typical = $(KIT_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+               $(foreach macro,$(KIT_MACROS),$(KIT_SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+LIBS_fast    = $(KIT_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+               $(foreach macro,$(KIT_MACROS),$(KIT_SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+
+# The label macro's own model, as sign-off uses it.
+SIM_MODELS = $(KIT_CELL_DIR)/verilog/sg13g2_udp.v \
+             $(KIT_CELL_DIR)/verilog/sg13g2_stdcell.v \
+             $(KIT_SRAM_DIR)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+             $(KIT_SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+             $(KIT_SRAM_DIR)/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+             $(KIT_SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+             $(PROJECT_DIR)/tb/models/RM_IHPSG13_1P_256x16_c2_bm_bist.sv
+
+# -----------------------------------------------------------------------------
+# Last netlist of the layout
+# -----------------------------------------------------------------------------
+
+# The final netlist once the flow has finished, else one written from the
+# routed database, because routing alone writes none.
+ROUTED_NETLIST = $(CHECK_DIR)/routed.v
+
+routed-netlist:
+	mkdir -p $(CHECK_DIR)
+	if [ -f $(RESULTS_DIR)/6_final.v ] && [ $(RESULTS_DIR)/6_final.v -nt $(RESULTS_DIR)/5_route.odb ]; then \
+	  cp $(RESULTS_DIR)/6_final.v $(ROUTED_NETLIST); \
+	elif [ -f $(RESULTS_DIR)/5_route.odb ]; then \
+	  cd $(PROJECT_DIR) && DATABASE=$(RESULTS_DIR)/5_route.odb NETLIST=$(ROUTED_NETLIST) \
+	    $(LAYOUT) -threads $(CHECK_THREADS) -exit tools/write_netlist.tcl > $(ROUTED_NETLIST).log 2>&1 \
+	    || { tail -n 20 $(ROUTED_NETLIST).log; exit 1; }; \
+	else \
+	  echo "no routed database in $(RESULTS_DIR)"; exit 1; \
+	fi
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+# The scan outputs leave the reference and a copy of the netlist, since the
+# chains drive them in the layout alone. The tool refuses a path through a
+# link, such as build/, and inputs in its own folder, so it runs in the real
+# folder with its inputs one folder below.
+EQUIVALENCE_NETLIST ?= $(ROUTED_NETLIST)
+EQUIVALENCE_DIR      = $(CHECK_DIR)/equivalence
+
+equivalence: $(if $(filter $(ROUTED_NETLIST),$(EQUIVALENCE_NETLIST)),routed-netlist)
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/inputs
+	cd $(PROJECT_DIR) && $(SYNTHESIS) ref --top gme -G LANES=$(LANES) \
+	  $(foreach library,$(LIBS_slow),--lib $(library)) --remove-port scan_out \
+	  --findings $(EQUIVALENCE_DIR)/inputs/ref.findings --threads $(CHECK_THREADS) \
+	  -o $(EQUIVALENCE_DIR)/inputs/ref.v $(RTL_FILES) > $(EQUIVALENCE_DIR)/ref.log 2>&1 \
+	  || { tail -n 20 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
+	python3 $(PROJECT_DIR)/scripts/remove_ports.py $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/inputs/gme.v \
+	  --top gme --port scan_out
+	sed -e 's|@PLATFORM_LIB@|$(KIT_LIB_DIR)|g' -e 's|@SRAM_LIB@|$(KIT_SRAM_DIR)/lib|g' \
+	  $(PROJECT_DIR)/tools/equivalence.yaml > $(EQUIVALENCE_DIR)/job.yaml
+	cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep "Verdict" run.log || tail -n 20 run.log; \
+	  echo "equivalence exit $$status"; exit $$status
+
+# -----------------------------------------------------------------------------
+# Route check
+# -----------------------------------------------------------------------------
+
+ROUTE_CHECK_DIR = $(CHECK_DIR)/route
+# The constraints that the flow itself read, as copied into its results.
+ROUTE_SDC      ?= $(RESULTS_DIR)/1_2_yosys.sdc
+ROUTE_DRC      ?= $(REPORTS_DIR)/5_route_drc.rpt
+PENDING        ?= signoff/pending
+
+check-route:
+	mkdir -p $(ROUTE_CHECK_DIR)
+	database=$(RESULTS_DIR)/5_route.odb; \
+	if [ -f $(RESULTS_DIR)/6_final.odb ] && [ $(RESULTS_DIR)/6_final.odb -nt $$database ]; then \
+	  database=$(RESULTS_DIR)/6_final.odb; \
+	fi; \
+	database=$${ROUTE_DATABASE:-$$database}; \
+	test -f $$database || { echo "no routed database in $(RESULTS_DIR)"; exit 1; }; \
+	cd $(PROJECT_DIR) && DATABASE=$$database SDC_FILE=$(ROUTE_SDC) \
+	  SLOW_LIB_FILES="$(LIBS_slow)" FAST_LIB_FILES="$(LIBS_fast)" \
+	  RCX_RULES=$(RCX_RULES) SPEF_FILE=$(ROUTE_CHECK_DIR)/routed.spef \
+	  $(LAYOUT) -threads $(CHECK_THREADS) -exit scripts/route_facts.tcl > $(ROUTE_CHECK_DIR)/facts.log 2>&1 \
+	  || { grep "^FAULT" $(ROUTE_CHECK_DIR)/facts.log | head -n 20; tail -n 5 $(ROUTE_CHECK_DIR)/facts.log; \
+	       echo "ROUTE CHECK FAIL: the session on the database did not finish"; exit 1; }
+	cd $(PROJECT_DIR) && python3 scripts/check_route.py --facts $(ROUTE_CHECK_DIR)/facts.log \
+	  --drc $(ROUTE_DRC) --pending $(PENDING)
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# One session a corner. The LEF abstract comes from the typical session.
+VIEW_CORNERS = slow typical fast
+
+views:
+	for file in 6_final.odb 6_final.gds 6_final.v 6_final.sdc; do \
+	  test -f $(RESULTS_DIR)/$$file || { echo "no $$file in $(RESULTS_DIR)"; exit 1; }; \
+	done
+	mkdir -p $(VIEWS_DIR) $(CHECK_DIR)/views
+	cp $(RESULTS_DIR)/6_final.gds $(VIEWS_DIR)/gme.gds
+	cp $(RESULTS_DIR)/6_final.v $(VIEWS_DIR)/gme.v
+	cp $(RESULTS_DIR)/6_final.sdc $(VIEWS_DIR)/gme.sdc
+	grep -v '^set_driving_cell' $(RESULTS_DIR)/6_final.sdc > $(CHECK_DIR)/views/gme_no_driver.sdc
+	$(foreach corner,$(VIEW_CORNERS),\
+	  cd $(PROJECT_DIR) && DATABASE=$(RESULTS_DIR)/6_final.odb VIEW_CORNER=$(corner) \
+	    VIEW_LIB_FILES="$(LIBS_$(corner))" VIEW_SDC=$(CHECK_DIR)/views/gme_no_driver.sdc RCX_RULES=$(RCX_RULES) \
+	    VIEW_SPEF=$(VIEWS_DIR)/gme_$(corner).spef VIEW_LIBERTY=$(VIEWS_DIR)/gme_$(corner).lib \
+	    VIEW_LEF=$(if $(filter typical,$(corner)),$(VIEWS_DIR)/gme.lef) \
+	    $(LAYOUT) -threads $(CHECK_THREADS) -exit scripts/write_views.tcl > $(CHECK_DIR)/views/$(corner).log 2>&1 \
+	    || { tail -n 20 $(CHECK_DIR)/views/$(corner).log; exit 1; }$(newline))
+	ls -l $(VIEWS_DIR)
+
+define newline
+
+
+endef
+
+# -----------------------------------------------------------------------------
+# Netlist simulations
+# -----------------------------------------------------------------------------
+
+SIM_DIR = $(CHECK_DIR)/sim
+
+# Both netlists from reset in four states, with every control output known.
+RESET_X_NETLISTS ?= $(SYNTH_DIR)/gme.v $(ROUTED_NETLIST)
+
+reset-x: synth routed-netlist
+	mkdir -p $(SIM_DIR)
+	for netlist in $(RESET_X_NETLISTS); do \
+	  log=$(SIM_DIR)/reset_x_$$(basename $$netlist .v).log; \
+	  (cd $(PROJECT_DIR) && $(SIMULATOR) sim --top gme_reset_tb -nospecify --threads $(CHECK_THREADS) --seed 1 \
+	    $(SIM_MODELS) $$netlist scripts/gme_reset_tb.sv) > $$log 2>&1; \
+	  status=$$?; echo "$$netlist: $$(tail -n 1 $$log)"; \
+	  [ $$status -eq 0 ] && tail -n 1 $$log | grep -qx "RESET X PASS" || { head -n 20 $$log; exit 1; }; \
+	done
+
+# Memory BIST of the bench on the final netlist, all 18 macros. The label
+# macro's model takes a stuck bit through BIST_PLUSARGS, to see it fail.
+BIST_PLUSARGS ?=
+
+netlist-bist: routed-netlist
+	mkdir -p $(SIM_DIR)
+	(cd $(PROJECT_DIR) && $(SIMULATOR) sim --top gme_tb -nospecify --threads $(CHECK_THREADS) --seed 1 \
+	  $(SIM_MODELS) $(ROUTED_NETLIST) tb/gme_tb.sv +test=bist $(BIST_PLUSARGS)) > $(SIM_DIR)/bist.log 2>&1; \
+	status=$$?; tail -n 3 $(SIM_DIR)/bist.log; \
+	[ $$status -eq 0 ] && tail -n 1 $(SIM_DIR)/bist.log | grep -qx "BENCH PASS"
