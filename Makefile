@@ -9,6 +9,7 @@ CONFIG       = signoff/gme.toml
 SIGNOFF_OUT  = $(PROJECT_DIR)/build/signoff
 
 include tools/tools.mk
+include tools/signoff.mk
 
 .PHONY: all ci cases bench mutants early signoff clean
 
@@ -43,13 +44,13 @@ early: defs
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: tools-check bench mutants place early check-floorplan route
+ci: tools-check bench mutants place early check-floorplan route check-route equivalence reset-x netlist-bist
 
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
-signoff: finish defs
+signoff: finish defs views
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full
 
 clean:

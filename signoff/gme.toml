@@ -52,6 +52,17 @@ workload = "test=virus"
 from_ns  = "fit_start_ns"
 to_ns    = "fit_end_ns"
 
+# The chip's TopMetal2 straps feed five taps a rail on the long centre line
+# (y = 621.81) at 0.1, 0.3, 0.5, 0.7 and 0.9 of the die width. Each point is
+# the centre of the nearest TopMetal1 stripe of its net, which lie at
+# 28.98 + 75.6 k (VSS) and 66.78 + 75.6 k (VDD) at four lanes.
+sources.VDD = [["TopMetal1",  520.38, 621.81], ["TopMetal1", 1503.18, 621.81],
+               ["TopMetal1", 2485.98, 621.81], ["TopMetal1", 3468.78, 621.81],
+               ["TopMetal1", 4451.58, 621.81]]
+sources.VSS = [["TopMetal1",  482.58, 621.81], ["TopMetal1", 1465.38, 621.81],
+               ["TopMetal1", 2523.78, 621.81], ["TopMetal1", 3506.58, 621.81],
+               ["TopMetal1", 4489.38, 621.81]]
+
 # The RTL declares the scan ports but leaves scan_en and scan_in unloaded and
 # ties scan_out low. The layout swaps in scan flip-flops, synchronizer stages
 # included, joins every scan enable to scan_en and stitches 16 chains from
@@ -70,3 +81,50 @@ reason = "scan flip-flops and 16 chains from scan_in to scan_out are added in th
 # the main rules run on every run, the extra ones at a release.
 [decks]
 extra_rules = false
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+# In scan mode every register shifts on clk, and scan_mode bypasses both
+# reset synchronizers, so each reset pin reaches its registers directly. The
+# scan constraints time both resets as clk inputs at 40% of the shift period.
+[[crossing]]
+scheme = "other"
+modes  = ["scan"]
+from   = ["rst_n", "tp_rst_n"]
+reason = "scan mode bypasses the reset synchronizers, and the resets are timed as clk inputs"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tp.request_level", "u_tp.answer_level", "u_tp.core_reset_flag"]
+reason = "request and answer levels of the test-port handshake and the core reset flag, each through a two-stage gme_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage_q", "u_core_reset_sync.sync_q"]
+reason = "core reset asserted asynchronously and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["tp_rst_n"]
+to     = ["u_tp_reset_sync.stage_q", "u_tp_reset_sync.sync_q"]
+reason = "test-port reset asserted asynchronously and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tp.transfer_addr", "u_tp.transfer_wdata", "u_tp.transfer_write"]
+reason = "request word held from the request until its answer, and the core reads it only once u_request_sync shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tp.answer_rdata", "u_tp.answer_err"]
+to     = ["u_tp.tp_rdata", "u_tp.tp_err"]
+reason = "answer word held while answer_level is high, and the test port loads it only once u_answer_sync shows the level"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core_reset_sync.sync_q"]
+to     = ["u_tp.core_reset_flag"]
+reason = "the core reset sets the flag asynchronously, and the flag is read only through u_core_reset_flag_sync and u_reset_flag_sync"
