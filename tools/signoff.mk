@@ -161,7 +161,7 @@ reset-x: synth routed-netlist
 	for netlist in $(RESET_X_NETLISTS); do \
 	  log=$(SIM_DIR)/reset_x_$$(basename $$netlist .v).log; \
 	  (cd $(PROJECT_DIR) && $(SIMULATOR) sim --top gme_reset_tb -nospecify --threads $(CHECK_THREADS) --seed 1 \
-	    $(SIM_MODELS) $$netlist scripts/gme_reset_tb.sv) > $$log 2>&1; \
+	    $(SIM_MODELS) $$netlist tb/gme_reset_tb.sv) > $$log 2>&1; \
 	  status=$$?; echo "$$netlist: $$(tail -n 1 $$log)"; \
 	  [ $$status -eq 0 ] && tail -n 1 $$log | grep -qx "RESET X PASS" || { head -n 20 $$log; exit 1; }; \
 	done

@@ -28,7 +28,8 @@ LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
                 SYNTH_NETLIST_FILES=$(SYNTH_DIR)/gme.v \
                 -o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
 
-.PHONY: tools-check synth floorplan place cts route finish defs picture check-floorplan layout-clean FORCE
+.PHONY: tools-check synth floorplan place cts route finish defs picture routed-picture check-floorplan \
+        check-chains clock-check scan-shift layout-clean FORCE
 
 # -----------------------------------------------------------------------------
 # Tools of the machine image
@@ -46,7 +47,7 @@ tools-check:
 # A stamp changes only when the content of its inputs does, so a stage is
 # redone for a new input and not for a new date.
 SYNTH_INPUTS  = $(RTL_FILES) $(PROJECT_DIR)/tools/synthesis.tcl $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
-LAYOUT_INPUTS = $(wildcard $(PROJECT_DIR)/flow/*.tcl) $(PROJECT_DIR)/flow/config.mk \
+LAYOUT_INPUTS = $(wildcard $(PROJECT_DIR)/flow/*.tcl) $(wildcard $(PROJECT_DIR)/flow/*.sdc) $(PROJECT_DIR)/flow/config.mk \
                 $(wildcard $(PROJECT_DIR)/constraints/*.sdc) $(PROJECT_DIR)/tools/tools.mk
 
 $(SYNTH_DIR)/inputs.sha: FORCE
@@ -80,7 +81,7 @@ synth: $(SYNTH_DIR)/gme.v
 $(RESULTS_DIR)/1_2_yosys.v: $(SYNTH_DIR)/gme.v $(FLOW_DIR)/layout_inputs.sha
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects
 	mkdir -p $(RESULTS_DIR)
-	cp $(PROJECT_DIR)/constraints/func.sdc $(RESULTS_DIR)/1_2_yosys.sdc
+	cp $(PROJECT_DIR)/flow/layout.sdc $(RESULTS_DIR)/1_2_yosys.sdc
 	cp $(SYNTH_DIR)/gme.v $@
 
 floorplan: $(RESULTS_DIR)/1_2_yosys.v
@@ -89,13 +90,16 @@ floorplan: $(RESULTS_DIR)/1_2_yosys.v
 place: $(RESULTS_DIR)/1_2_yosys.v
 	cd $(PROJECT_DIR) && $(LAYOUT_FLOW) place
 
+# The clock tree is checked as soon as it stands, so that routing and every
+# later stage wait for it.
 cts: $(RESULTS_DIR)/1_2_yosys.v
 	cd $(PROJECT_DIR) && $(LAYOUT_FLOW) cts
+	$(call check_clock_tree,4_cts)
 
-route: $(RESULTS_DIR)/1_2_yosys.v
+route: cts
 	cd $(PROJECT_DIR) && $(LAYOUT_FLOW) route
 
-finish: $(RESULTS_DIR)/1_2_yosys.v
+finish: route
 	cd $(PROJECT_DIR) && $(LAYOUT_FLOW) finish
 
 # DEF of each saved stage, beside its database.
@@ -110,14 +114,74 @@ defs:
 	  fi; \
 	done
 
-# OpenROAD draws the placed DEF, since the layout tool draws no pictures.
+# OpenROAD draws the placed and the routed DEF, since the layout tool draws
+# no pictures.
 picture: defs
 	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen DEF=$(RESULTS_DIR)/3_place.def PICTURE=$(REPORTS_DIR)/placement.png \
 	  $(PICTURES) -no_splash -exit flow/picture.tcl > $(REPORTS_DIR)/placement.png.log 2>&1
 
+routed-picture: defs
+	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen DEF=$(RESULTS_DIR)/6_final.def PICTURE=$(REPORTS_DIR)/routing.png ROUTING=1 \
+	  $(PICTURES) -no_splash -exit flow/picture.tcl > $(REPORTS_DIR)/routing.png.log 2>&1
+
 check-floorplan: defs
 	cd $(PROJECT_DIR) && python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/3_place.def \
 	  --config flow/config.mk --lanes $(LANES)
+
+# The chains again on the routed layout, after hold repair and the router.
+check-chains: defs
+	cd $(PROJECT_DIR) && python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/6_final.def \
+	  --config flow/config.mk --lanes $(LANES)
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Skew and insertion delay of clk over registers and macro clock pins, one
+# corner a session: after the tree with placement wires, or on the routed
+# layout with CLOCK_STAGE=6_final and its extracted wires.
+CLOCK_STAGE   ?= 4_cts
+CLOCK_CORNERS  = slow typ fast
+
+define check_clock_tree
+status=0; \
+for corner in $(CLOCK_CORNERS); do \
+  log=$(REPORTS_DIR)/clock_skew_$(1)_$$corner.log; \
+  (cd $(PROJECT_DIR) && CORNER=$$corner DATABASE=$(RESULTS_DIR)/$(1).odb SDC=flow/layout.sdc \
+    SPEF=$(if $(filter 6_final,$(1)),$(RESULTS_DIR)/6_final.spef) REPORT=$(REPORTS_DIR)/clock_skew_$(1)_$$corner.rpt \
+    $(LAYOUT) -threads 8 -exit scripts/clock_skew.tcl > $$log 2>&1); \
+  result=$$?; grep -E "^(ok|FAIL|corner)" $$log; \
+  [ $$result -eq 0 ] || status=1; \
+done; \
+exit $$status
+endef
+
+clock-check:
+	$(call check_clock_tree,$(CLOCK_STAGE))
+
+# -----------------------------------------------------------------------------
+# Scan shift
+# -----------------------------------------------------------------------------
+
+# The simulator runs the final netlist with the kit's cell and SRAM models,
+# without their zero path delays, and shifts a pattern through every chain.
+# The bench is told how many scan flip-flops the netlist holds.
+SIMULATOR    = poppy
+SCAN_NETLIST ?= $(RESULTS_DIR)/6_final.v
+SCAN_LOG     ?= $(FLOW_DIR)/scan_shift.log
+CELL_MODELS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+MACROS        = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+scan-shift:
+	cd $(PROJECT_DIR) && $(SIMULATOR) sim -nospecify --threads 8 --top scan_shift_tb \
+	  tb/scan_shift_tb.sv $(SCAN_NETLIST) \
+	  -v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v \
+	  $(foreach macro,$(MACROS),-v $(SRAM_MODELS)/$(macro).v) \
+	  -v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  -v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  +flops=$$(grep -c '^ *sg13g2_sdfrbp' $(SCAN_NETLIST)) > $(SCAN_LOG) 2>&1; \
+	status=$$?; grep "scan shift" $(SCAN_LOG); exit $$status
 
 layout-clean:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects
