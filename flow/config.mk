@@ -15,8 +15,10 @@ export NUM_CORES = 8
 # Netlist and constraints
 # -----------------------------------------------------------------------------
 
+# The layout times the functional mode with scan_en free, so that the shift
+# paths get hold repair too.
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
-export SDC_FILE      = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE      = $(PROJECT_DIR)/flow/layout.sdc
 export GME_SDC_FILE  = $(SDC_FILE)
 
 # -----------------------------------------------------------------------------
@@ -82,6 +84,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place.tcl
+export SCAN_CHAINS_TCL       = $(PROJECT_DIR)/flow/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/placement.tcl
 
 # The cells' own slew limit of 2.5 ns lets long wires hang on weak drivers,
@@ -96,10 +99,16 @@ export CAP_MARGIN  = 40
 # The constraints are read again once the tree is built, so that port delays
 # count from the mean clock arrival, and timing is repaired after that.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/clock_tree_macros.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/clock_tree.tcl
 
 # The cells' fanout limit of 8 binds the clock tree's leaves too.
 export CTS_CLUSTER_SIZE = 8
+
+# clk enters at the west edge and reaches the east end over 5 mm, so the
+# trunk's buffers stand far apart. At the tool's least distance of 151 um
+# the tree was 54 cells deep with 3.5 to 4.1 ns of insertion delay.
+export CTS_BUF_DISTANCE = 350
 
 # Hold into the macros' inputs needs margin at the slow corner.
 export HOLD_SLACK_MARGIN = 0.1

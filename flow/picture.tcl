@@ -12,12 +12,20 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist R
 }
 read_def $::env(DEF)
 
-# Cells and macros, without signal wires, supply grid or regions. The
-# display controls need the viewer, which gui::show opens off screen.
+# Cells and macros, without supply grid or regions, and signal wires only
+# for the routed picture. The display controls need the viewer, which
+# gui::show opens off screen.
+set routed [expr {[info exists ::env(ROUTING)] && $::env(ROUTING)}]
+
 gui::show {
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Misc/Regions" visible false
   gui::set_display_controls "Shape Types/Routing/*" visible false
+  if {$routed} {
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+  }
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
   save_image -resolution 2.0 $::env(PICTURE)

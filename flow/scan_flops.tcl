@@ -3,7 +3,8 @@
 # =============================================================================
 
 # The swap runs on the floorplan, before the power grid exists, so that
-# placement and its timing already see the scan cells. Each scan input takes
+# placement and its timing already see the scan cells. Synchronizer stages
+# are swapped too, since every flip-flop is in a chain. Each scan input takes
 # its own flip-flop's output until the chains are stitched after the first
 # global placement.
 
@@ -17,23 +18,14 @@ set scan_masters {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
-# Synchronizer stages stay plain, so that no chain starts or ends on them.
-set kept_plain {*_sync.*}
-
 set scan_enable [$block findNet scan_en]
 set swapped 0
-set kept 0
 
 foreach inst [$block getInsts] {
   set plain [[$inst getMaster] getName]
   if {![dict exists $scan_masters $plain]} continue
 
   set name [$inst getName]
-  if {[string match $kept_plain $name]} {
-    incr kept
-    continue
-  }
-
   set connections {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -56,4 +48,4 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-utl::info FLW 901 "Scan flip-flops: $swapped swapped, $kept synchronizer stages kept plain."
+utl::info FLW 901 "Scan flip-flops: $swapped swapped."

@@ -123,7 +123,7 @@ def read_def(path):
         if not name:
             continue
         connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
-        nets[name.group(1).replace("\\", "")] = [(inst.replace("\\", ""), pin) for inst, pin in connections]
+        nets[name.group(1).replace("\\", "")] = [(inst.replace("\\", ""), pin.replace("\\", "")) for inst, pin in connections]
     design["nets"] = nets
     design["wire_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", parts.get("NETS", "")))
     design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", parts.get("SPECIALNETS", "")))
@@ -146,6 +146,96 @@ def overlap(first, second):
 def inside(inner, outer, slack=0.01):
     return (inner[0] >= outer[0] - slack and inner[1] >= outer[1] - slack
             and inner[2] <= outer[2] + slack and inner[3] <= outer[3] + slack)
+
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate\w*|inv|antennanp)_")
+OUTPUT_PINS = ("Q", "X", "Y")
+FIRST_STAGE = re.compile(r"_sync\.stage_q")
+
+
+def scan_chains(design, scan_flops):
+    """Chains from the scan_in ports, through buffers and delay cells, or
+    None when no scan input is fed by another flip-flop or a port yet."""
+    masters = {item["name"]: item["master"] for item in design["components"]}
+    driver = {}
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+            if inst == "PIN" and re.match(r"scan_in\[\d+\]$", pin):
+                driver[net] = ("PIN", pin)
+            elif pin in OUTPUT_PINS and inst in masters:
+                driver[net] = (inst, pin)
+
+    def source(net):
+        seen = 0
+        while net in driver and seen < 1000:
+            inst, pin = driver[net]
+            if inst == "PIN" or inst in scan_flops:
+                return inst if inst != "PIN" else pin
+            if not PASS_THROUGH.match(masters.get(inst, "")):
+                return None
+            net = pin_net.get((inst, "A"))
+            seen += 1
+        return None
+
+    previous = {flop: source(pin_net.get((flop, "SCD"))) for flop in scan_flops}
+    if not any(value not in (None, flop) for flop, value in previous.items()):
+        return None
+    following = {}
+    forks = []
+    for flop, value in previous.items():
+        if value is None or value == flop:
+            continue
+        if value in following:
+            forks.append(value)
+        following[value] = flop
+    chains = {}
+    for port in sorted(value for value in previous.values() if value and value.startswith("scan_in[")):
+        index = int(re.search(r"\d+", port).group())
+        members = []
+        node = following.get(port)
+        while node is not None and len(members) <= len(scan_flops):
+            members.append(node)
+            node = following.get(node)
+        out_net = next((net for net, connections in design["nets"].items()
+                        if ("PIN", f"scan_out[{index}]") in connections), None)
+        chains[index] = {"members": members, "end": source(out_net) if out_net else None}
+    return {"chains": chains, "forks": forks,
+            "unlinked": sorted(flop for flop, value in previous.items() if value in (None, flop))}
+
+
+def check_chains(check, found, scan_flops):
+    chains = found["chains"]
+    check(sorted(chains) == list(range(SCAN_CHAINS)),
+          f"{SCAN_CHAINS} scan chains from scan_in[0] to scan_in[{SCAN_CHAINS - 1}] ({len(chains)})")
+    check(not found["forks"], f"no flip-flop feeds two scan inputs ({len(found['forks'])})")
+    check(not found["unlinked"], f"every scan input is stitched ({len(found['unlinked'])} not)")
+    for index, chain in sorted(chains.items()):
+        members = chain["members"]
+        check(bool(members) and chain["end"] == members[-1],
+              f"chain {index} ends at scan_out[{index}] ({len(members)} flip-flops)")
+    lengths = [len(chain["members"]) for chain in chains.values()]
+    check(sum(lengths) == len(scan_flops) and len(set().union(*[chain["members"] for chain in chains.values()]))
+          == len(scan_flops), f"every scan flip-flop in one chain ({sum(lengths)} of {len(scan_flops)})")
+    check(bool(lengths) and max(lengths) - min(lengths) <= 1,
+          f"chains balanced within one flip-flop ({min(lengths, default=0)} to {max(lengths, default=0)})")
+    first_ends = [index for index, chain in chains.items()
+                  if any(flop and FIRST_STAGE.search(flop) for flop in (chain["end"], (chain["members"] or [None])[-1]))]
+    check(not first_ends, f"no chain ends on a synchronizer's first stage ({len(first_ends)})")
+    strays = []
+    for chain in chains.values():
+        members = chain["members"]
+        for position, flop in enumerate(members):
+            if FIRST_STAGE.search(flop):
+                partner = FIRST_STAGE.sub("_sync.sync_q", flop)
+                if position + 1 >= len(members) or members[position + 1] != partner:
+                    strays.append(flop)
+    check(not strays, f"each synchronizer's first stage feeds its own second stage ({len(strays)} not)")
 
 
 # -----------------------------------------------------------------------------
@@ -291,37 +381,15 @@ def main():
     check(not (used & set(CHIP_LAYERS)), f"nothing of the block on {', '.join(CHIP_LAYERS)}")
 
     # Scan
-    flops = [item for item in cells if re.match(r"sg13g2_(s?dfrbp|sdfbbp)", item["master"])]
-    plain = [item["name"] for item in flops if not item["master"].startswith("sg13g2_sd")
-             and not re.search(r"_sync\.", item["name"])]
-    check(not plain, f"every flip-flop outside synchronizers is a scan flip-flop ({len(plain)} plain)")
+    flops = [item for item in cells if re.match(r"sg13g2_s?dfrbp", item["master"])]
+    plain = [item["name"] for item in flops if not item["master"].startswith("sg13g2_sd")]
+    check(not plain, f"every flip-flop is a scan flip-flop ({len(plain)} plain)")
     scan_flops = {item["name"] for item in flops if item["master"].startswith("sg13g2_sd")}
-    drivers = {}
-    scan_inputs = {}
-    for net, connections in design["nets"].items():
-        for inst, pin in connections:
-            if inst in scan_flops and pin in ("Q",):
-                drivers[net] = inst
-            if inst in scan_flops and pin == "SCD":
-                scan_inputs[inst] = net
-    stitched = {inst: drivers.get(net) for inst, net in scan_inputs.items() if drivers.get(net) not in (None, inst)}
-    if not stitched:
+    chains = scan_chains(design, scan_flops)
+    if chains is None:
         print(f"note  scan chains not stitched yet ({len(scan_flops)} scan flip-flops)")
     else:
-        heads = [inst for inst in scan_flops if inst not in stitched]
-        followers = {}
-        for inst, previous in stitched.items():
-            followers[previous] = inst
-        lengths = []
-        for head in heads:
-            length, inst = 1, head
-            while inst in followers:
-                inst = followers[inst]
-                length += 1
-            lengths.append(length)
-        check(len(lengths) == SCAN_CHAINS, f"{SCAN_CHAINS} scan chains ({len(lengths)})")
-        check(lengths and max(lengths) - min(lengths) <= 1,
-              f"chains balanced within one flip-flop ({min(lengths) if lengths else 0} to {max(lengths) if lengths else 0})")
+        check_chains(check, chains, scan_flops)
 
     print(f"{len(failures)} of the checks failed" if failures else "floorplan targets met")
     return 1 if failures else 0
