@@ -7,19 +7,20 @@ Clock tree
 ==========
 
 The first tree at four lanes, built with the flow's stock settings, was far
-too deep::
+too deep. The tree builder's own figures for both trees are given in the
+following table (the log lines are kept in ``tools/log_excerpts.rst``).
 
-   [WARNING CTS-0916] -distance_between_buffers is taken as 151.2 um. Less would only make the tree deep.
-   [INFO CTS-0102]  Path depth 49 - 54
-   [INFO CTS-0901]  Latency 3525.8 - 4121.9 ps, skew 596.1 ps, largest slew at a register 84.1 ps, wire 498228 um
+=====================  =============  ============  ==========  ==========
+Buffer distance        Path depth     Latency (ns)  Skew (ns)   Wire (mm)
+=====================  =============  ============  ==========  ==========
+151.2 um (stock)       49 to 54       3.53 to 4.12  0.596       498
+350 um                 21 to 25       2.14 to 2.24  0.093       505
+=====================  =============  ============  ==========  ==========
 
 ``clk`` enters at the middle of the west edge, and the far end of the core
 is 5 mm away. With a cell every 151 um the trunk alone took over 30 stages,
 so the insertion delay was over the specification's 3.0 ns before the local
-trees began. ``CTS_BUF_DISTANCE = 350`` halves the depth::
-
-   [INFO CTS-0102]  Path depth 21 - 25
-   [INFO CTS-0901]  Latency 2144.2 - 2237.5 ps, skew 93.3 ps, largest slew at a register 85.3 ps, wire 504907 um
+trees began. ``CTS_BUF_DISTANCE = 350`` halves the depth.
 
 The macros' clock pins are now taken off ``clk`` before the tree is built,
 and each macro is hung afterwards on a buffer whose input taps the tree ahead

@@ -40,7 +40,7 @@ Chain lengths                                  ---          1,386, 1,387
 Chains ending on a synchronizer's first stage  ---          0
 First stages not followed by their second      ---          0
 ``scan_en`` loads, buffers, largest fanout     ---          22,178, 4,969, 8
-Scan shift, chains passing (poppy)             ---          16 of 16
+Scan shift, chains passing (simulator)         ---          16 of 16
 =============================================  ===========  ===========
 
 Each check was seen to fail once. ``check_floorplan.py`` on a copy of the
@@ -53,8 +53,8 @@ stitched DEF whose ``scan_out[3]`` buffer was moved to the output of
 The scan shift on a copy of ``6_final.v`` in which the scan input of
 ``g_lane[2].u_lane.res_residuals[9]`` was tied to 0 exited with 1::
 
-   ERROR: scripts/scan_shift_tb.sv:123: scan shift: chain 14 is broken, no length of 1386 or 1387 flip-flops passes the pattern
-   FATAL: scripts/scan_shift_tb.sv:141: scan shift: 1 chains fail
+   scan shift: chain 14 is broken, no length of 1386 or 1387 flip-flops passes the pattern
+   scan shift: 1 chains fail
 
 Not run: a capture cycle (``scan_en`` low between shifts) in simulation, and
 the sign-off hold check of the shift paths in the ``scan`` mode, which the
