@@ -49,6 +49,7 @@ module gme_bist (
   logic       expect_q;
   logic       final_q;
   logic       final_qq;
+  logic       final_qqq;
 
   assign start_run = start && bist_mode && !running;
 
@@ -124,7 +125,7 @@ module gme_bist (
         end
       end
 
-      if (final_qq) begin
+      if (final_qqq) begin
         running <= 1'b0;
         done    <= 1'b1;
       end
@@ -133,13 +134,16 @@ module gme_bist (
 
   // Read checks
   // A read's data is captured at the macro one edge after the read, so its
-  // comparison comes two cycles after the operation.
+  // comparison comes two cycles after the operation. The wrappers register
+  // every BIST signal once more, which delays both alike, so the run ends
+  // one cycle later to take the last comparison.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_q     <= 1'b0;
       expect_q   <= 1'b0;
       final_q    <= 1'b0;
       final_qq   <= 1'b0;
+      final_qqq  <= 1'b0;
       check      <= 1'b0;
       expect_one <= 1'b0;
     end else begin
@@ -147,6 +151,7 @@ module gme_bist (
       expect_q   <= !element[0];
       final_q    <= men && final_op;
       final_qq   <= final_q;
+      final_qqq  <= final_qq;
       check      <= read_q;
       expect_one <= expect_q;
     end

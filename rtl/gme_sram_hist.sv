@@ -25,6 +25,40 @@ module gme_sram_hist (
   output logic        bist_fail
 );
 
+  // BIST input stage
+  // The sequencer sits at the west end, up to 5 mm from a macro, so every
+  // BIST signal is registered again beside the macro.
+  logic       bist_men_q;
+  logic       bist_wen_q;
+  logic       bist_ren_q;
+  logic [8:0] bist_addr_q;
+  logic       bist_data_q;
+  logic       bist_check_q;
+  logic       bist_expect_q;
+  logic       bist_clear_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_men_q    <= 1'b0;
+      bist_wen_q    <= 1'b0;
+      bist_ren_q    <= 1'b0;
+      bist_addr_q   <= '0;
+      bist_data_q   <= 1'b0;
+      bist_check_q  <= 1'b0;
+      bist_expect_q <= 1'b0;
+      bist_clear_q  <= 1'b0;
+    end else begin
+      bist_men_q    <= bist_men;
+      bist_wen_q    <= bist_wen;
+      bist_ren_q    <= bist_ren;
+      bist_addr_q   <= bist_addr;
+      bist_data_q   <= bist_data;
+      bist_check_q  <= bist_check;
+      bist_expect_q <= bist_expect;
+      bist_clear_q  <= bist_clear;
+    end
+  end
+
   logic [31:0] a_dout;
   logic [31:0] b_dout;
 
@@ -41,10 +75,10 @@ module gme_sram_hist (
     .A_BM        (32'd0),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_mode),
-    .A_BIST_MEN  (bist_men & bist_ren),
+    .A_BIST_MEN  (bist_men_q & bist_ren_q),
     .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (bist_ren),
-    .A_BIST_ADDR (bist_addr),
+    .A_BIST_REN  (bist_ren_q),
+    .A_BIST_ADDR (bist_addr_q),
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
     .B_CLK       (clk),
@@ -58,11 +92,11 @@ module gme_sram_hist (
     .B_BM        ({32{1'b1}}),
     .B_BIST_CLK  (clk),
     .B_BIST_EN   (bist_mode),
-    .B_BIST_MEN  (bist_men & bist_wen),
-    .B_BIST_WEN  (bist_wen),
+    .B_BIST_MEN  (bist_men_q & bist_wen_q),
+    .B_BIST_WEN  (bist_wen_q),
     .B_BIST_REN  (1'b0),
-    .B_BIST_ADDR (bist_addr),
-    .B_BIST_DIN  ({32{bist_data}}),
+    .B_BIST_ADDR (bist_addr_q),
+    .B_BIST_DIN  ({32{bist_data_q}}),
     .B_BIST_BM   ({32{1'b1}})
   );
 
@@ -75,9 +109,9 @@ module gme_sram_hist (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
-    end else if (bist_clear) begin
+    end else if (bist_clear_q) begin
       bist_fail <= 1'b0;
-    end else if (bist_check && (a_rdata != {32{bist_expect}})) begin
+    end else if (bist_check_q && (a_rdata != {32{bist_expect_q}})) begin
       bist_fail <= 1'b1;
     end
   end

@@ -25,12 +25,46 @@ module gme_sram_label (
   output logic        bist_fail
 );
 
+  // BIST input stage
+  // The sequencer sits at the west end, up to 5 mm from a macro, so every
+  // BIST signal is registered again beside the macro.
+  logic       bist_men_q;
+  logic       bist_wen_q;
+  logic       bist_ren_q;
+  logic [8:0] bist_addr_q;
+  logic       bist_data_q;
+  logic       bist_check_q;
+  logic       bist_expect_q;
+  logic       bist_clear_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_men_q    <= 1'b0;
+      bist_wen_q    <= 1'b0;
+      bist_ren_q    <= 1'b0;
+      bist_addr_q   <= '0;
+      bist_data_q   <= 1'b0;
+      bist_check_q  <= 1'b0;
+      bist_expect_q <= 1'b0;
+      bist_clear_q  <= 1'b0;
+    end else begin
+      bist_men_q    <= bist_men;
+      bist_wen_q    <= bist_wen;
+      bist_ren_q    <= bist_ren;
+      bist_addr_q   <= bist_addr;
+      bist_data_q   <= bist_data;
+      bist_check_q  <= bist_check;
+      bist_expect_q <= bist_expect;
+      bist_clear_q  <= bist_clear;
+    end
+  end
+
   logic [15:0] dout;
   logic        bist_in_range;
   logic [1:0]  bist_in_range_q;
 
   // The sequencer sweeps 512 words; this macro takes part below 256
-  assign bist_in_range = !bist_addr[8];
+  assign bist_in_range = !bist_addr_q[8];
 
   RM_IHPSG13_1P_256x16_c2_bm_bist u_sram (
     .A_CLK       (clk),
@@ -44,11 +78,11 @@ module gme_sram_label (
     .A_BM        ({16{1'b1}}),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_mode),
-    .A_BIST_MEN  (bist_men & bist_in_range),
-    .A_BIST_WEN  (bist_wen),
-    .A_BIST_REN  (bist_ren),
-    .A_BIST_ADDR (bist_addr[7:0]),
-    .A_BIST_DIN  ({16{bist_data}}),
+    .A_BIST_MEN  (bist_men_q & bist_in_range),
+    .A_BIST_WEN  (bist_wen_q),
+    .A_BIST_REN  (bist_ren_q),
+    .A_BIST_ADDR (bist_addr_q[7:0]),
+    .A_BIST_DIN  ({16{bist_data_q}}),
     .A_BIST_BM   ({16{1'b1}})
   );
 
@@ -64,9 +98,9 @@ module gme_sram_label (
       bist_fail       <= 1'b0;
     end else begin
       bist_in_range_q <= {bist_in_range_q[0], bist_in_range};
-      if (bist_clear) begin
+      if (bist_clear_q) begin
         bist_fail <= 1'b0;
-      end else if (bist_check && bist_in_range_q[1] && (rdata != {16{bist_expect}})) begin
+      end else if (bist_check_q && bist_in_range_q[1] && (rdata != {16{bist_expect_q}})) begin
         bist_fail <= 1'b1;
       end
     end
