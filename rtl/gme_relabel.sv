@@ -179,12 +179,13 @@ module gme_relabel
 
   logic [LANES-1:0][1:0] chain;
   logic [LANES-1:0][1:0] chain_labels;
+  logic [1:0]            chain_left;
   logic                  chain_valid;
 
   always_comb begin
     logic [1:0] left;
 
-    left = chain_labels[LANES-1];
+    left = chain_left;
     for (int lane = 0; lane < LANES; lane++) begin
       chain[lane] = choice[lane][left];
       left        = chain[lane];
@@ -192,15 +193,19 @@ module gme_relabel
   end
 
   // The chain register loads only with valid choices, so that stale choices
-  // after a pass do not keep it toggling.
+  // after a pass do not keep it toggling. The last lane's label has a copy of
+  // its own for the next cycle's chain, so that the feedback net drives only
+  // the first lane's select and not the row buffer, words and lanes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chain_valid  <= 1'b0;
       chain_labels <= '0;
+      chain_left   <= '0;
     end else begin
       chain_valid <= choice_valid;
       if (choice_valid) begin
         chain_labels <= chain;
+        chain_left   <= chain[LANES-1];
       end
     end
   end
