@@ -44,13 +44,16 @@ early: defs
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: tools-check bench mutants place early check-floorplan route check-route equivalence reset-x netlist-bist
+# The project's own checks of the layout and the netlists
+LAYOUT_CHECKS = check-chains check-route equivalence reset-x netlist-bist scan-shift
+
+ci: tools-check bench mutants place early check-floorplan finish $(LAYOUT_CHECKS)
 
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
-signoff: finish defs views
+signoff: finish defs views check-floorplan $(LAYOUT_CHECKS) clock-check
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full
 
 clean:
