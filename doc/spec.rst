@@ -408,6 +408,44 @@ clock. Clock gates are the kit's ``sg13g2_slgcp_1`` behind a wrapper with
 ``scan_mode`` on the test enable. Each reset is released through a two-stage
 synchronizer in its own domain, which ``scan_mode`` bypasses.
 
+7.1 Floorplan
+-------------
+
+The outline is 4:1, and the core holds standard cells and macros at a
+starting utilization of 62%. Synthesis at four lanes gives 2.02 mm2 of cells
+and the 18 macros take 1.73 mm2, so the core is 4954.08 x 1220.94 um (323
+rows) and the die 4974.24 x 1243.62 um, 6,186,060 um2. Scan flip-flops,
+repair buffers and the clock tree bring the routed utilization to about 72%.
+
+The SRAMs line both long edges with their pins towards the core, R0 on the
+north strip and MX on the south strip. From west to east the strips are
+placed as the following table gives, with a 200 um gap at the centre of each
+strip for the stream pins.
+
+=====  ====================================  ==================================
+Strip  West of the gap                       East of the gap
+=====  ====================================  ==================================
+North  V0, V1, H0                            Label buffer A (2 x 2), V2, V3
+South  V4, V5, label buffer B (2 x 2)        H1, V6, V7
+=====  ====================================  ==================================
+
+Each macro keeps a 40 um band along its pin row at 40% density for the hold
+cells of its inputs and its read capture registers. The band between the
+strips holds the logic: the test port, BIST sequencer and clock and reset
+entry at the west end, the central units beside H0, H1 and the label buffers,
+and the lanes half west and half east of the centre.
+
+7.2 Power grid
+--------------
+
+The grid has Metal1 rails, Metal5 stripes along the length and TopMetal1
+stripes across it, 4 um wide at a 75.6 um pitch, doubled in the middle 60%
+of each span between taps where the lanes lie. Over each macro, Metal5
+stripes at a 15.12 um pitch cross its Metal4 supply pins. Supply enters
+through five taps a rail from the chip's TopMetal2 straps on the long centre
+line, at 0.1, 0.3, 0.5, 0.7 and 0.9 of the width. The static drop limit is
+1.6% a rail at the power-virus power.
+
 8 Test
 ======
 
