@@ -9,7 +9,7 @@ Runs of gme
 Every run that decided something is listed in the following table, newest
 last. Slack figures are from the flow's own timing at the slow corner
 (setup) and fast corner (hold) in ``func`` mode unless the row says that
-the sign-off command measured them. Overflow is the global router's final
+the sign-off command measured them ("so"). Overflow is the global router's final
 total, DRC the detailed router's count, and area the placed standard-cell
 and macro area.
 
@@ -19,4 +19,10 @@ Run                 Commit   Stage        WNS (ns)   TNS      Hold      Overflow
 trial synthesis     f7d8087  synthesis    -0.85 est  ---      ---       ---       ---    3.752       trial_synthesis
 l4-route-1          ba11842  GDS          +0.031     0        +0.083    706       0      4.325       l4_route_1
 l4-route-1 placed   ba11842  placement    +0.185     0        ---       ---       ---    4.219       l4_route_1
+full1 sign-off      ba11842  sign-off     -0.142 so  ---      ---       ---       ---    ---         signoff_full1
+scan                eef30ef  GDS          see rec.   ---      ---       ---       0      ---         scan_route
+scan3               eef30ef  GDS          +0.12      0        +0.09     1,650     0      4.353       scan_route
+scan3 sign-off      eef30ef  slack only   -0.365 so  -0.599   +0.044    ---       ---    ---         scan_route
+l4-route-2          f6aaeae  GDS          -0.287     -0.566   +0.050    ---       ---    4.36        l4_route_3
+l4-route-3          d73fe78  GDS          -0.054     -0.054   +0.057    704       0      4.362       l4_route_3
 ==================  =======  ===========  =========  =======  ========  ========  =====  ==========  ================
