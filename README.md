@@ -18,7 +18,7 @@ the open items stand in `signoff/pending`.
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
 | Core clock, setup at the slow corner | 7.692 ns, slack >= 0 | -0.054 ns, flow's extraction; -0.142 ns by sign-off on l4-route-1 | l4-route-3, d73fe78; full1, ba11842 |
-| Hold, both corners | slack >= 0 | +0.057 ns, flow's extraction; passed by sign-off in scan3 except the setup misses | l4-route-3, d73fe78 |
+| Hold, both corners | slack >= 0 | +0.057 ns, flow's extraction; +0.044 ns by sign-off | l4-route-3, d73fe78; scan3, eef30ef |
 | Placed setup slack | >= -0.38 ns (5% of the period) | +0.185 ns | l4-route-1, ba11842 |
 | Frame latency, eight passes | <= 20,000 cycles | 18,590 cycles | bench `test=workload`, e295b3c |
 | Size | about 105,000 cells (planned) | 120,396 cells at `LANES` = 4 | trial synthesis, f7d8087 |
@@ -38,6 +38,15 @@ the open items stand in `signoff/pending`.
 `LANES` is 4: it is the smallest count that meets the latency and the nearest
 to the planned size (`runs/trial_synthesis.rst`). This block is one flat
 level, so its flat timing is the level's own timing.
+
+## RTL freeze
+
+The RTL is frozen at commit d73fe78. From there on it changes only for a
+reason from a report, a review or a failing test, named in the commit. The
+frozen netlist holds 120,509 cells with 3,764,948 um2 of cells and macros,
+which at 62% needs a core of 6,072,497 um2. The outline is frozen with it:
+die 4974.24 x 1243.62 um, 6,186,060 um2, with a core of 4954.08 x 1220.94 um
+(323 rows), which holds the frozen netlist at 62.2%, within one row of 62%.
 
 ## Layout of the repository
 
