@@ -13,7 +13,7 @@ The plan was reviewed before design work by working concrete cases through
 it. The findings, the fix taken into the specification and the test or run
 that covers each are listed in the following table. A row marked "first
 full pass" names a run that exists only once the layout is routed and the
-whole sign-off has run.
+whole sign-off has run; the run that covered each is named in ``runs/``.
 
 =====  ========  ===========================================  ==============================  ==============================
 ID     Severity  Failing case                                 Fix                             Covered by
@@ -45,17 +45,18 @@ DR-6   medium    The solver's tail was not sized              Schedule and width
                                                               overlapped
 DR-7   medium    The virus toggles less than claimed          ``ERR_MAX``, ``T_MIN``,         Bench run ``test=virus`` and
                                                               ``T_MAX`` at 4095, labels       the sign-off power check
-                                                              moving among four layers,       (first full pass)
+                                                              moving among four layers,       (run full1)
                                                               inversion per lane
 DR-8   medium    Locked macro power below the characterized   Lock raised to 11.9, 2.65 and   Sign-off power and IR checks
-                 write-with-read energy                       12.4 mW per macro               (first full pass)
+                 write-with-read energy                       12.4 mW per macro               (run full1)
 DR-9   medium    Hold into the macros' inputs is not covered  Macro clock pins lead by 0.2    Sign-off hold at both corners
-                 by the clock-to-output alone                 to 0.3 ns; hold cells with      and the skew script (first
-                                                              room along each pin row         full pass)
+                 by the clock-to-output alone                 to 0.3 ns; hold cells with      and the skew script (runs
+                                                              room along each pin row         scan3 and l4-route-3)
 DR-10  high      ``cells`` = 210,000 admits 315,000 cells     None: a ceiling; ``LANES`` is   Trial synthesis count in
                                                               set from the first synthesis    ``runs/``
 DR-11  high      Skew and insertion delay are not locked      None in the lock; the           The project's skew script
-                                                              project's script measures       (first full pass)
+                                                              project's script measures       (``make clock-check``, seen to
+                                                                                              fail before the tree)
                                                               them over registers and macro
                                                               clock pins
 =====  ========  ===========================================  ==============================  ==============================
