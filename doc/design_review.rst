@@ -34,7 +34,7 @@ DR-3   high      A test-port write pending at ``rst_n``       Request taken only
                                                               across mode changes
 DR-4   medium    Scan capture (``scan_en`` = 0) was timed in  The ``scan`` mode leaves        Sign-off setup and hold in
                  no mode                                      ``scan_en`` free                ``scan`` at both corners
-                                                                                              (first full pass)
+                                                                                              (run scan3)      
 DR-5   medium    Two or three lanes miss the 20,000-cycle     ``LANES`` is 4 to 6             ``FIGURE frame_latency_cycles``
                  latency and fit no outline                                                   in ``test=workload`` under
                                                                                               the locked goal
