@@ -28,6 +28,23 @@ proc driver_of {net} {
   return ""
 }
 
+# A flip-flop has a reset when its reset pin is driven by logic, not by a tie
+# cell.
+proc has_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  if {[[$reset getNet] getSigType] in {POWER GROUND}} {
+    return 0
+  }
+  set driver [driver_of [$reset getNet]]
+  if {$driver eq ""} {
+    return 1
+  }
+  return [expr {![string match sg13g2_tie* [[$driver getMaster] getName]]}]
+}
+
 # -----------------------------------------------------------------------------
 # Scan flip-flops and their clock domain
 # -----------------------------------------------------------------------------
@@ -150,6 +167,19 @@ foreach band $bands {
   set order [concat [lsort -integer -index 0 $test_items] \
                     [lsort -integer -index 0 $upper] \
                     [lsort -integer -decreasing -index 0 $lower]]
+
+  # The chain ends on its last flip-flop with a reset, so that scan_out is
+  # known once the reset has acted, also outside scan mode.
+  set last [llength $order]
+  while {$last > 0 && ![has_reset [lindex $order [expr {$last - 1}] 4 end]]} {
+    incr last -1
+  }
+  if {$last == 0} {
+    utl::error FLW 936 "A scan chain has no flip-flop with a reset."
+  }
+  set closing [lindex $order [expr {$last - 1}]]
+  set order [concat [lreplace $order [expr {$last - 1}] [expr {$last - 1}]] [list $closing]]
+
   lappend orders [concat {*}[lmap item $order {lindex $item 4}]]
 }
 
@@ -193,6 +223,20 @@ proc hook_scan_output {port net last} {
   remove_unloaded $old_net
 }
 
+# The RTL leaves scan_in unloaded, so the flow gives it no port buffer. Each
+# such port gets a buffer of its own in front of its chain's first flip-flop.
+proc buffer_scan_input {port first} {
+  set block [ord::get_db_block]
+  set index [regexp -inline {\d+} [$port getName]]
+  set net [odb::dbNet_create $block "scan_in_${index}_buffered"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_${index}_buffer"]
+  [$buffer findITerm A] connect [$port getNet]
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}[$first getLocation]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
 # Removes a net that loads nothing, with the tie cell or buffer driving it,
 # and so on back.
 proc remove_unloaded {net} {
@@ -228,6 +272,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   set previous [port_load_net $scan_in]
+  if {$previous eq [$scan_in getNet]} {
+    set previous [buffer_scan_input $scan_in [lindex $order 0]]
+  }
   foreach inst $order {
     set scan_data [$inst findITerm SCD]
     set own_net [$scan_data getNet]
