@@ -25,4 +25,6 @@ scan3               eef30ef  GDS          +0.12      0        +0.09     1,650   
 scan3 sign-off      eef30ef  slack only   -0.365 so  -0.599   +0.044    ---       ---    ---         scan_route
 l4-route-2          f6aaeae  GDS          -0.287     -0.566   +0.050    ---       ---    4.36        l4_route_3
 l4-route-3          d73fe78  GDS          -0.054     -0.054   +0.057    704       0      4.362       l4_route_3
+full2 sign-off      d73fe78  sign-off     -0.243 so  -0.51    ---       ---       ---    ---         l4_r4
+l4_r4               506b796  GDS          +0.016     0        +0.078    693       0      4.341       l4_r4
 ==================  =======  ===========  =========  =======  ========  ========  =====  ==========  ================
