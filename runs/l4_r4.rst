@@ -65,7 +65,6 @@ Router DRC             0             0
 Overflow after GRT     704           693
 Skew, slow, tree       0.578 ns      0.347 ns
 Insertion, slow, tree  2.613 ns      2.476 ns
-Scan flip-flops        22,178        22,469
 Reset simulation       fails         passes
 =====================  ============  ============
 
