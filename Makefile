@@ -47,7 +47,11 @@ early: defs
 # The project's own checks of the layout and the netlists
 LAYOUT_CHECKS = check-chains check-route equivalence reset-x netlist-bist scan-shift
 
-ci: tools-check bench mutants place early check-floorplan finish $(LAYOUT_CHECKS)
+CI_STEPS = tools-check bench mutants place early check-floorplan finish $(LAYOUT_CHECKS)
+
+# make stops at the first failing step, so reaching the end means all passed.
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # -----------------------------------------------------------------------------
 # Sign-off
