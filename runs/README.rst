@@ -20,11 +20,11 @@ trial synthesis     f7d8087  synthesis    -0.85 est  ---      ---       ---     
 l4-route-1          ba11842  GDS          +0.031     0        +0.083    706       0      4.325       l4_route_1
 l4-route-1 placed   ba11842  placement    +0.185     0        ---       ---       ---    4.219       l4_route_1
 full1 sign-off      ba11842  sign-off     -0.142 so  ---      ---       ---       ---    ---         signoff_full1
-scan                eef30ef  GDS          see rec.   ---      ---       ---       0      ---         scan_route
-scan3               eef30ef  GDS          +0.12      0        +0.09     1,650     0      4.353       scan_route
-scan3 sign-off      eef30ef  slack only   -0.365 so  -0.599   +0.044    ---       ---    ---         scan_route
-l4-route-2          f6aaeae  GDS          -0.287     -0.566   +0.050    ---       ---    4.36        l4_route_3
-l4-route-3          d73fe78  GDS          -0.054     -0.054   +0.057    704       0      4.362       l4_route_3
-full2 sign-off      d73fe78  sign-off     -0.243 so  -0.51    ---       ---       ---    ---         l4_r4
-l4_r4               506b796  GDS          +0.016     0        +0.078    693       0      4.341       l4_r4
+scan                d3980fc  GDS          see rec.   ---      ---       ---       0      ---         scan_route
+scan3               d3980fc  GDS          +0.12      0        +0.09     1,650     0      4.353       scan_route
+scan3 sign-off      d3980fc  slack only   -0.365 so  -0.599   +0.044    ---       ---    ---         scan_route
+l4-route-2          b8da801  GDS          -0.287     -0.566   +0.050    ---       ---    4.36        l4_route_3
+l4-route-3          d49ae57  GDS          -0.054     -0.054   +0.057    704       0      4.362       l4_route_3
+full2 sign-off      d49ae57  sign-off     -0.243 so  -0.51    ---       ---       ---    ---         l4_r4
+l4_r4               9f3f8c8  GDS          +0.016     0        +0.078    693       0      4.341       l4_r4
 ==================  =======  ===========  =========  =======  ========  ========  =====  ==========  ================

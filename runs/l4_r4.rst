@@ -9,7 +9,7 @@ Runs full2 and l4_r4
 Sign-off run full2
 ==================
 
-The whole sign-off command ran on layout l4-route-3 (commit d73fe78) with the
+The whole sign-off command ran on layout l4-route-3 (commit d49ae57) with the
 five supply taps of each rail, the scan chains and the crossing list. The
 checks that had ended when this record was written are given in the
 following table; the run was still going when the work landed.

@@ -17,22 +17,22 @@ the open items stand in `signoff/pending`.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 7.692 ns, slack >= 0 | +0.016 ns, flow's extraction; -0.243 ns by sign-off on the previous layout | l4_r4, 506b796; full2, d73fe78 |
-| Hold, both corners | slack >= 0 | +0.078 ns, flow's extraction; met by sign-off in every mode | l4_r4, 506b796; full2, d73fe78 |
+| Core clock, setup at the slow corner | 7.692 ns, slack >= 0 | +0.016 ns, flow's extraction; -0.243 ns by sign-off on the previous layout | l4_r4, 9f3f8c8; full2, d49ae57 |
+| Hold, both corners | slack >= 0 | +0.078 ns, flow's extraction; met by sign-off in every mode | l4_r4, 9f3f8c8; full2, d49ae57 |
 | Placed setup slack | >= -0.38 ns (5% of the period) | +0.185 ns | l4-route-1, ba11842 |
 | Frame latency, eight passes | <= 20,000 cycles | 18,590 cycles | bench `test=workload`, e295b3c |
 | Size | about 105,000 cells (planned) | 120,396 cells at `LANES` = 4 | trial synthesis, f7d8087 |
-| Outline | 4:1 at 62% starting utilization | die 4974.24 x 1243.62 um, core at 62.2%, routed 71.8% | l4_r4, 506b796 |
-| Clock skew, registers and macro pins | <= 0.6 ns every corner | 0.347 / 0.223 / 0.172 ns slow / typical / fast | l4_r4, 506b796 |
-| Clock insertion delay | <= 3.0 ns every corner | 2.476 / 1.660 / 1.226 ns | l4_r4, 506b796 |
-| Router DRC | none | 0 | l4_r4, 506b796 |
+| Outline | 4:1 at 62% starting utilization | die 4974.24 x 1243.62 um, core at 62.2%, routed 71.8% | l4_r4, 9f3f8c8 |
+| Clock skew, registers and macro pins | <= 0.6 ns every corner | 0.347 / 0.223 / 0.172 ns slow / typical / fast | l4_r4, 9f3f8c8 |
+| Clock insertion delay | <= 3.0 ns every corner | 2.476 / 1.660 / 1.226 ns | l4_r4, 9f3f8c8 |
+| Router DRC | none | 0 | l4_r4, 9f3f8c8 |
 | DRC (main rules) and LVS of the GDS | clean | pass, by sign-off | full1, ba11842 |
 | Static IR drop at virus power | <= 1.6% a rail | 0.10%, fed over every TopMetal1 pin, not yet the five taps | full1, ba11842 |
 | Power on the virus window | --- | 312 mW | full1, ba11842 |
-| Equivalence, netlist to RTL | proved | proved by sign-off (full2) and by the project's job in CI | full2, d73fe78 |
-| Scan chains | 16, balanced within one | 16 of 1,404 or 1,405, all shift in simulation | l4_r4, 506b796 |
+| Equivalence, netlist to RTL | proved | proved by sign-off (full2) and by the project's job in CI | full2, d49ae57 |
+| Scan chains | 16, balanced within one | 16 of 1,404 or 1,405, all shift in simulation | l4_r4, 9f3f8c8 |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | mutants, 552972d |
-| Reset state, four-state netlist simulation | no control output unknown | passes on both netlists | l4_r4, 506b796 |
+| Reset state, four-state netlist simulation | no control output unknown | passes on both netlists | l4_r4, 9f3f8c8 |
 | Coverage | 90% lines and branches | 99.6% lines, 98.4% branches | coverage, be714d6 |
 | Sign-off early check, three modes | no failure | no failure (PARTIAL) | early on l4-route-1, ba11842 |
 
@@ -42,7 +42,7 @@ level, so its flat timing is the level's own timing.
 
 ## RTL freeze
 
-The RTL is frozen at commit d73fe78. From there on it changes only for a
+The RTL is frozen at commit d49ae57. From there on it changes only for a
 reason from a report, a review or a failing test, named in the commit. The
 frozen netlist holds 120,509 cells with 3,764,948 um2 of cells and macros,
 which at 62% needs a core of 6,072,497 um2. The outline is frozen with it:
