@@ -32,8 +32,19 @@ macros        PASS    15 of 15
 parasitics    PASS    3 of 3
 corners       PASS    15 of 15
 rtl           PASS    7 of 7
+clocks        PASS    21 of 21
+sdc           PASS    33 of 33
+constrained   PASS    26 of 26
+exceptions    PASS    3 of 3
+lvs           PASS    12 of 12
+routing       PASS    6 of 6
+gatesim       PASS    22 of 22
+power         PASS    316 mW on the virus window
+mutants       PASS    2 of 2
 electrical    FAIL    one macro output 0.02 fF over, 15 scan_in unbuffered
 slack         FAIL    setup -0.243 ns in func and bist at the slow corner
+ir            FAIL    VDD 2.34% (28.1 mV) at the five taps, limit 1.6%
+drc           ---     still running
 ============  ======  ===================================================
 
 The failing items read::
@@ -42,7 +53,11 @@ The failing items read::
    fail port_buffers: 15 ports meet logic with no buffer or pad between: scan_in[0], scan_in[10], scan_in[11], scan_in[12], scan_in[13] and 10 more
    fail setup/func/slow_1p08V_125C: -0.24257 ns (at least 0), u_solver.phase_q[2]$_DFFE_PP0P_/Q to u_solver.u_multiply.b_q[7]$_DFF_P_/D; 5 of 46787 endpoints miss, by 0.51 ns in all
 
-Hold passed in every mode at both corners. The setup miss is the solver's
+Hold passed in every mode at both corners. Fed only at the five taps a rail
+on the long centre line, VDD drops 28.1 mV, 2.34% of 1.2 V, against the
+specification's 1.6% at the virus power: the grid needs more metal between
+the taps, which is the next grid change. VSS had not been judged when the
+work landed. The setup miss is the solver's
 step register driving the operand select and the first partial products in
 one stage; the flow had read it as -0.054 ns. The label macro's output load
 is its capture register across the pin channel of label buffer B.

@@ -26,9 +26,9 @@ the open items stand in `signoff/pending`.
 | Clock skew, registers and macro pins | <= 0.6 ns every corner | 0.347 / 0.223 / 0.172 ns slow / typical / fast | l4_r4, 9f3f8c8 |
 | Clock insertion delay | <= 3.0 ns every corner | 2.476 / 1.660 / 1.226 ns | l4_r4, 9f3f8c8 |
 | Router DRC | none | 0 | l4_r4, 9f3f8c8 |
-| DRC (main rules) and LVS of the GDS | clean | pass, by sign-off | full1, ba11842 |
-| Static IR drop at virus power | <= 1.6% a rail | 0.10%, fed over every TopMetal1 pin, not yet the five taps | full1, ba11842 |
-| Power on the virus window | --- | 312 mW | full1, ba11842 |
+| DRC (main rules) and LVS of the GDS | clean | both pass on l4-route-1; LVS passes on l4-route-3 | full1, ba11842; full2, d49ae57 |
+| Static IR drop at virus power | <= 1.6% a rail | VDD 2.34% fed at the five taps (miss); 0.10% fed over every TopMetal1 pin | full2, d49ae57; full1, ba11842 |
+| Power on the virus window | --- | 316 mW | full2, d49ae57 |
 | Equivalence, netlist to RTL | proved | proved by sign-off (full2) and by the project's job in CI | full2, d49ae57 |
 | Scan chains | 16, balanced within one | 16 of 1,404 or 1,405, all shift in simulation | l4_r4, 9f3f8c8 |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | mutants, 552972d |
