@@ -72,6 +72,13 @@ module gme_tb;
   // Accesses that must succeed wait this long after a core reset.
   localparam int  TP_RESET_SETTLE = 8;
 
+  // Earliest tp_clk edge of tp_ack for a forwarded request that the core
+  // answers, counted after tp_rst_n rises (two synchronizer edges and three
+  // of the wait, then five cycles) and after the edge that raised tp_ack for
+  // a request that a core reset ended (three edges of the wait, then five)
+  localparam int  TP_FIRST_ACK_EDGE = 11;
+  localparam int  TP_ENDED_ACK_EDGE = 9;
+
   // tp_clk starts at an odd offset, so its edges drift past those of clk
   localparam real TP_PERIOD_NS    = 40.0;
   localparam real TP_OFFSET_NS    = 7.3;
@@ -1010,6 +1017,7 @@ module gme_tb;
     logic        error;
     real         reset_ns;
     real         ack_ns;
+    bit          ended;
 
     tp_raise(write, address, data);
     fork
@@ -1025,8 +1033,15 @@ module gme_tb;
         ack_ns = $realtime - TP_PERIOD_NS / 2.0;
       end
     join
-    check_reset_answer(reset_ns, ack_ns, error, rdata, answer_error);
+    ended = check_reset_answer(reset_ns, ack_ns, error, rdata, answer_error);
     tp_release();
+
+    // One idle cycle, so that the next request comes after the reset flag
+    // has cleared but inside the wait
+    if (ended) begin
+      @(negedge tp_clk);
+      read_after_core_reset(ack_ns);
+    end
 
     repeat (TP_RESET_SETTLE) @(negedge tp_clk);
     tp_read_check(REG_LAMBDA, LAMBDA_RESET);
@@ -1104,9 +1119,12 @@ module gme_tb;
       if (counted_ns < released_ns + 1.5 * TP_PERIOD_NS) begin
         counted_ns = released_ns + 1.5 * TP_PERIOD_NS;
       end
-      check_reset_answer(counted_ns, ack_ns, error, rdata, 1'b0);
+      void'(check_reset_answer(counted_ns, ack_ns, error, rdata, 1'b0));
     end else if (error !== 1'b0) begin
       fail("first request after the test-port reset ended with tp_err");
+    end
+    if (error === 1'b0) begin
+      check_forward_wait(released_ns, ack_ns, TP_FIRST_ACK_EDGE, "tp_rst_n rose");
     end
     if (!write && error === 1'b0 && rdata !== ID_VALUE) begin
       fail($sformatf("read of ID after the test-port reset gave %08h, the dropped answer was %08h",
@@ -1123,10 +1141,10 @@ module gme_tb;
   // ack_ns is the rising edge of tp_clk that raised tp_ack. A request waits
   // until the edge two cycles before that one. A reset before that edge
   // must end it with tp_err within three cycles, and a later one leaves the
-  // core's own answer.
-  task automatic check_reset_answer(input real reset_ns, input real ack_ns,
-                                    input logic error, input logic [31:0] rdata,
-                                    input logic answer_error);
+  // core's own answer. Returns whether the reset ended the request.
+  function automatic bit check_reset_answer(input real reset_ns, input real ack_ns,
+                                            input logic error, input logic [31:0] rdata,
+                                            input logic answer_error);
     bit ended;
 
     ended = reset_ns < ack_ns - 2.0 * TP_PERIOD_NS;
@@ -1147,19 +1165,43 @@ module gme_tb;
       fail($sformatf("request ended with tp_err and tp_rdata %08h", rdata));
     end
     reset_errors += ended;
-  endtask
+    return ended;
+  endfunction
+
+  // Forwarding waits checked
+  int forward_waits = 0;
+
+  // Forwarding wait of a request that the core answered. ack_ns is the
+  // rising edge of tp_clk that raised tp_ack. from_ns lies on a rising or a
+  // falling edge, and the added 0.75 counts the rising edges after it in
+  // either case.
+  function automatic void check_forward_wait(input real from_ns, input real ack_ns,
+                                             input int earliest, input string after);
+    int edges;
+
+    edges = $rtoi((ack_ns - from_ns) / TP_PERIOD_NS + 0.75);
+    forward_waits++;
+    if (edges < earliest) begin
+      fail($sformatf("tp_ack of a core request rose at tp_clk edge %0d after %s, earliest %0d",
+                     edges, after, earliest));
+    end
+  endfunction
 
   // A core read raised in the first tp_clk cycle after a core reset may end
   // with tp_err while the test port still sees the reset. A retry must not.
-  task automatic read_after_core_reset();
+  // After a request that the reset ended, ended_ns is the edge that raised
+  // its tp_ack, and an answer must keep the forwarding wait from there.
+  task automatic read_after_core_reset(input real ended_ns = -1.0);
     logic [31:0] rdata;
     logic        error;
+    real         ack_ns;
 
     tp_req   <= 1'b1;
     tp_we    <= 1'b0;
     tp_addr  <= REG_ID;
     tp_wdata <= '0;
     tp_wait_ack(rdata, error);
+    ack_ns = $realtime - TP_PERIOD_NS / 2.0;
     tp_release();
     if (error === 1'b1) begin
       reset_errors++;
@@ -1168,6 +1210,8 @@ module gme_tb;
       end
     end else if (rdata !== ID_VALUE) begin
       fail($sformatf("read of ID right after the core reset gave %08h", rdata));
+    end else if (ended_ns >= 0.0) begin
+      check_forward_wait(ended_ns, ack_ns, TP_ENDED_ACK_EDGE, "a request that a core reset ended");
     end
     repeat (TP_RESET_SETTLE) @(negedge tp_clk);
     tp_read_check(REG_ID, ID_VALUE);
@@ -1178,6 +1222,8 @@ module gme_tb;
   task automatic test_port_reset();
     logic [31:0] rdata;
     logic        error;
+    real         released_ns;
+    real         ack_ns;
 
     tp_write(REG_TP_SCRATCH, 32'h5A5A_C3C3);
     tp_read_check(REG_TP_SCRATCH, 32'h5A5A_C3C3);
@@ -1187,15 +1233,19 @@ module gme_tb;
     tp_rst_n = 1'b0;
     tp_req  <= 1'b0;
     repeat (3) @(negedge tp_clk);
-    tp_rst_n = 1'b1;
+    tp_rst_n    = 1'b1;
+    released_ns = $realtime;
 
     tp_req  <= 1'b1;
     tp_we   <= 1'b0;
     tp_addr <= REG_ID;
     tp_wait_ack(rdata, error);
+    ack_ns = $realtime - TP_PERIOD_NS / 2.0;
     tp_release();
     if (error !== 1'b0 || rdata !== ID_VALUE) begin
       fail($sformatf("read of ID right after the test-port reset gave %08h, tp_err %b", rdata, error));
+    end else begin
+      check_forward_wait(released_ns, ack_ns, TP_FIRST_ACK_EDGE, "tp_rst_n rose");
     end
     tp_read_check(REG_TP_SCRATCH, 32'h0);
     tp_read_check(REG_TP_STATUS, 32'h0);
@@ -1324,7 +1374,7 @@ module gme_tb;
         if (error !== 1'b1) begin
           fail("request waiting at a 15 ns core reset ended without tp_err");
         end
-        check_reset_answer(reset_ns, ack_ns, error, rdata, 1'b0);
+        void'(check_reset_answer(reset_ns, ack_ns, error, rdata, 1'b0));
         tp_release();
         repeat (TP_RESET_SETTLE) @(negedge tp_clk);
         tp_read_check(REG_LAMBDA, LAMBDA_RESET);
@@ -1339,6 +1389,7 @@ module gme_tb;
 
     lost_replies_reset();
     check_counters();
+    $display("test port: %0d answered requests checked against the forwarding wait", forward_waits);
   endtask
 
   // Both resets are held while bist_mode changes
