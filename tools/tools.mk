@@ -29,7 +29,7 @@ LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
                 -o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
 
 .PHONY: tools-check synth floorplan place cts route finish defs picture routed-picture congestion-picture check-floorplan \
-        check-chains clock-check scan-shift layout-clean FORCE
+        check-chains clock-check scan-shift net-crossings layout-clean FORCE
 
 # -----------------------------------------------------------------------------
 # Tools of the machine image
@@ -128,6 +128,15 @@ routed-picture: defs
 congestion-picture: defs
 	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen DEF=$(RESULTS_DIR)/4_cts.def PICTURE=$(REPORTS_DIR)/congestion.png CONGESTION=$(REPORTS_DIR)/congestion.rpt RESOLUTION=4.0 \
 	  $(PICTURES) -no_splash -exit flow/picture.tcl > $(REPORTS_DIR)/congestion.png.log 2>&1
+
+# Signal nets crossing each cut line along the length, with the units of the
+# nets at the lines in CUTS
+CROSSINGS_STAGE ?= 4_cts
+CUTS            ?=
+
+net-crossings:
+	cd $(PROJECT_DIR) && DATABASE=$(RESULTS_DIR)/$(CROSSINGS_STAGE).odb CUTS="$(CUTS)" \
+	  $(LAYOUT) -exit scripts/net_crossings.tcl > $(REPORTS_DIR)/net_crossings_$(CROSSINGS_STAGE).rpt 2>&1
 
 check-floorplan: defs
 	cd $(PROJECT_DIR) && python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/3_place.def \
