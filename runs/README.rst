@@ -40,4 +40,7 @@ pgrid3              dc7f09c  GDS          +0.18      0        ---       841     
 lay5                b14c1b6  GDS          +0.20      0        ---       241       0      4.412       closure_3
 lay5-full sign-off  b14c1b6  sign-off     +0.188 so  0        +0.080    ---       0      4.412       closure_3
 lay5-release        b14c1b6  release      +0.188 so  0        +0.080    ---       ---    4.412       closure_3
+e1                  b14c1b6  global rt.   ---        ---      ---       215       ---    ---         overflow
+e2                  b14c1b6  global rt.   ---        ---      ---       482       ---    ---         overflow
+e3                  b14c1b6  global rt.   ---        ---      ---       270       ---    ---         overflow
 ==================  =======  ===========  =========  =======  ========  ========  =====  ==========  ================

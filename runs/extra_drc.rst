@@ -30,8 +30,10 @@ and LVS they took the machine's memory. A first release run had already
 been killed for want of memory while both ran. So the extra rules have no
 result on lay5, and no earlier layout has one either. The main rules are
 those of sign-off's drc check, which passed with no marker in run
-lay5-full. Of the main-rule tables that the script finished before it was
-stopped (Activ, Cont, GatPoly, NWell, pWell block, thick gate oxide,
+lay5-full. The ``sg13g2_maximal`` part had reported 91 rules, from NW.a to
+M1.c, all with no marker, and was inside M1.c1 (Metal1 endcap enclosure of
+Cont) when it was stopped, so that one rule had taken most of its time. Of
+the main-rule tables that the script finished before it was stopped (Activ, Cont, GatPoly, NWell, pWell block, thick gate oxide,
 Schottky diode, npn substrate tie and their fillers), none gave a marker.
 
 The density runset gave 91 markers in ten rules, as the following table
@@ -57,7 +59,8 @@ M5Fil.h     Metal5 with fill at least 25% of any 800 x 800 um window    6
 ======
 
 The extra rules must run alone on the machine, with nothing else that needs
-much memory, for three hours or more. The block has no metal fill, so it fails the kit's density rules. TopMetal2
+much memory, for three hours or more, and were not run again. The block has
+no metal fill, so it fails the kit's density rules. TopMetal2
 belongs to the chip, whose fill must meet TM2.c. Metal fill of Metal2 to
 TopMetal1 in the block, followed by DRC, LVS and timing with the fill's
 capacitance, has not been tried.
