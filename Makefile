@@ -57,8 +57,11 @@ ci: $(CI_STEPS)
 # Sign-off
 # -----------------------------------------------------------------------------
 
+# SIGNOFF_FLAGS=--release makes the same run the release run.
+SIGNOFF_FLAGS ?=
+
 signoff: finish defs views check-floorplan $(LAYOUT_CHECKS) clock-check
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 
 clean:
 	rm -rf $(PROJECT_DIR)/build/signoff $(PROJECT_DIR)/build/flow
