@@ -107,7 +107,11 @@ test=resets        Each reset alone in mid-traffic, a short ``rst_n`` pulse,
                    drops. The test-port reset is also asserted after the
                    core has answered a read, with a read or write raised in
                    the first cycle after it and ``rst_n`` 0 to 9 ``tp_clk``
-                   cycles later or not at all (22 sequences)
+                   cycles later or not at all (22 sequences). An answered
+                   core request raised as ``tp_rst_n`` rises must not see
+                   ``tp_ack`` before the eleventh ``tp_clk`` edge, and one
+                   after a request that a core reset ended not before the
+                   ninth edge after that request's ``tp_ack``
 test=frame_errors  Abandoned, short and long frames and stray beats
 test=bist          A core reset stops a running BIST and clears its state,
                    then March C- passes on all 18 macros
