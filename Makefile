@@ -57,8 +57,11 @@ ci: $(CI_STEPS)
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# SIGNOFF_FLAGS=--release makes the same run the release run.
+# SIGNOFF_FLAGS=--release makes the same run the release run. The clock is
+# checked on the routed layout with its extracted wires.
 SIGNOFF_FLAGS ?=
+
+signoff: CLOCK_STAGE = 6_final
 
 signoff: finish defs views check-floorplan $(LAYOUT_CHECKS) clock-check
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
