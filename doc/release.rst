@@ -9,20 +9,18 @@ Ischitella-GME release 1.0
 1 Release
 =========
 
-Release 1.0 is prepared from layout lay5 (scripts of commit b14c1b6) as its
-routed database, and is not yet released. The design is signed off: the
-whole sign-off run lay5-full gave SIGNOFF PASS with nothing open in
-``signoff/pending``, and a clean clone built the same layout, file for file,
-through ``make ci``.
+Release 1.0 of gme is commit 9c6bddf, and the design is signed off. A clean
+clone of that commit ran ``make signoff SIGNOFF_FLAGS="--release -j 12"``,
+which built the layout to GDS, the views and the project's checks and then
+ran the sign-off command's release run. The run, release-1.0, gave SIGNOFF
+PASS with 30 checks passed, the comparison with runs/signoff.csv among
+them (runs/release_1_0.rst). Its layout is the same, file for file, as
+layout lay5.
 
-The release run lay5-release (``signoff run signoff/gme.toml -D run=lay5
---release``) passed 29 checks, the comparison with runs/signoff.csv among
-them, and ended with SIGNOFF FAIL on one check. Its drc check's wells part
-was stopped by SIGTERM (``klayout exited with -15``) from a memory guard of
-this session, which was meant for the hand-run DRC of runs/extra_drc.rst
-and also matched the sign-off run's deck. The front and back parts of drc
-passed, and so did drc in run lay5-full. The release run must be repeated
-with nothing else running beside it before release 1.0 can be named.
+An earlier release run, lay5-release, ended with SIGNOFF FAIL in drc only,
+because a memory guard of the same session stopped the kit's wells deck
+with SIGTERM. No marker was found, and the run was repeated as
+release-1.0.
 
 2 Deliverables
 ==============
@@ -62,29 +60,32 @@ table.
 ============================================  ===============================  ==============
 Item                                          Figure                           Run
 ============================================  ===============================  ==============
-Setup, slow corner, every mode                +0.188 ns                        lay5-full
-Hold, fast corner, every mode                 +0.080 ns                        lay5-full
-Static IR drop at the virus power             VDD 1.48%, VSS 1.37%             lay5-full
-DRC, the kit's main rules, and LVS            0 markers, no fault              lay5-full
-Clock skew and insertion, slow corner         0.468 ns, 2.525 ns               lay5 checks
-Scan shift, 16 chains, final netlist          22,546 flip-flops shift          lay5 checks
-Memory BIST, 18 macros, final netlist         passes                           lay5 checks
-Equivalence, final netlist to RTL             EQUIVALENT                       lay5-full
-Frame latency, eight passes                   18,590 cycles                    lay5-full
+Setup, slow corner, every mode                +0.188 ns                        release-1.0
+Hold, fast corner, every mode                 +0.080 ns                        release-1.0
+Static IR drop at the virus power             VDD 1.48%, VSS 1.37%             release-1.0
+DRC, the kit's main rules, and LVS            0 markers, no fault              release-1.0
+Clock skew and insertion, slow corner         0.468 ns, 2.525 ns               release-1.0
+Scan shift, 16 chains, final netlist          22,546 flip-flops shift          release-1.0
+Memory BIST, 18 macros, final netlist         passes                           release-1.0
+Equivalence, final netlist to RTL             EQUIVALENT                       release-1.0
+Frame latency, eight passes                   18,590 cycles                    release-1.0
+Mutants, all and control                      30 of 30, 18 of 20               release-1.0
+Coverage, lines and branches                  99.6%, 98.0%                     release-1.0
 ============================================  ===============================  ==============
 
 The open items are given in the following table. None of them is a check
-of the sign-off command.
+of the sign-off command, and each has a row in ``signoff/pending``.
 
 ============================================  ===============================  ==============
 Item                                          Figure                           Run
 ============================================  ===============================  ==============
-Overflow before detailed routing              241, 207 on Metal5               lay5
+Overflow before detailed routing              241, 207 on Metal5               release-1.0
+Slow-corner skew that follows the overflow    0.468 ns (limit 0.6 ns)          release-1.0
 The kit's density rules (no metal fill)       91 markers in ten rules          runs/extra_drc
-The kit's extra DRC rules                     stopped unfinished after 2.8 h   runs/extra_drc
-Mutant 10 of the seed-3 draw                  survives, no rule to check       runs/mutants
+The kit's extra DRC rules                     no finished run                  runs/extra_drc
 ============================================  ===============================  ==============
 
-A ``make signoff`` from a clean checkout rebuilds the layout, the views and
-every figure in the README's table. It was not run as one command in this
-release; its parts ran on lay5 and on a clean clone as the README says.
+``make signoff`` from a clean checkout reproduces the README's table. At
+9c6bddf it checked the clock tree on the tree stage, and the routed tree
+was checked by hand on the same build. From commit 0c8f12b on it checks
+the routed tree.

@@ -79,8 +79,8 @@ which holds the figures to those of runs/signoff.csv, and failed drc::
 
 The signal came from a memory guard of this session, written to stop the
 hand-run deck when memory ran short, whose pattern also matched the release
-run's own wells deck. No marker was found. The release run is to be
-repeated with nothing beside it.
+run's own wells deck. No marker was found. The release run was repeated with
+nothing beside it as release-1.0 (runs/release_1_0.rst).
 
 3 Clock skew and congestion
 ===========================

@@ -12,37 +12,39 @@ fit-relabel passes, and sends the layer parameters and a label for every
 ## Targets and results
 
 Figures name the run (listed in `runs/README.rst`) and the commit that gave
-them. The design is signed off: the whole sign-off run lay5-full on layout
-lay5 (commit b14c1b6) gave SIGNOFF PASS, with nothing open in
-`signoff/pending`. Release 1.0 is not yet named: its release run
-(`--release`) passed every check but drc, whose run was stopped by a process
-signal from this session, not by a marker, and must be repeated
-(`doc/release.rst`). Two targets outside the sign-off command are missed:
-global routing still ends with overflow before detailed routing, and the
-kit's density rules fail because the block draws no metal fill
+them. Release 1.0 is commit 9c6bddf, and the design is signed off. A clean
+checkout of that commit ran `make signoff SIGNOFF_FLAGS="--release -j 12"`,
+which rebuilt the layout, the views and the project's checks and then gave
+SIGNOFF PASS in the sign-off command's release run release-1.0
+(`runs/release_1_0.rst`, `doc/release.rst`). Its layout is the same, file for
+file, as layout lay5. Four project targets outside the sign-off command
+stay open, each with a row in `signoff/pending`: global routing ends with
+overflow before detailed routing (`runs/overflow.rst`), the slow-corner
+skew follows that overflow, the kit's density rules fail because the block
+draws no metal fill, and the kit's extra rules have no finished run
 (`runs/extra_drc.rst`).
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 7.692 ns, slack >= 0 in every mode | +0.188 ns by sign-off in func and bist, +4.82 ns in scan | lay5-full, b14c1b6 |
-| Hold, both corners | slack >= 0 in every mode | +0.080 ns by sign-off at the fast corner, every mode | lay5-full, b14c1b6 |
-| Frame latency, eight passes | <= 20,000 cycles | 18,590 cycles | lay5-full, b14c1b6 |
+| Core clock, setup at the slow corner | 7.692 ns, slack >= 0 in every mode | +0.188 ns by sign-off in func and bist, +4.82 ns in scan | release-1.0, 9c6bddf |
+| Hold, both corners | slack >= 0 in every mode | +0.080 ns by sign-off at the fast corner, every mode | release-1.0, 9c6bddf |
+| Frame latency, eight passes | <= 20,000 cycles | 18,590 cycles | release-1.0, 9c6bddf |
 | Size | about 105,000 cells (planned) | 120,396 cells at `LANES` = 4 | trial synthesis, f7d8087 |
-| Outline | 4:1 at 62% starting utilization | die 4974.24 x 1243.62 um, core at 62.2% at freeze, routed 72.9% | lay5-full, b14c1b6 |
-| Clock skew, registers and macro pins | <= 0.6 ns every corner | 0.468 / 0.287 / 0.178 ns slow / typical / fast after routing | lay5, b14c1b6 |
-| Clock insertion delay | <= 3.0 ns every corner | 2.525 / 1.636 / 1.123 ns after routing | lay5, b14c1b6 |
-| Global-route overflow before detailed routing | none | 241 (Metal5 207), a miss | lay5, b14c1b6 |
-| Router DRC | none | 0 | lay5, b14c1b6 |
-| DRC (main rules) and LVS of the GDS | clean | DRC 0 markers over the kit's 590 main rules, LVS clean | lay5-full, b14c1b6 |
+| Outline | 4:1 at 62% starting utilization | die 4974.24 x 1243.62 um, core at 62.2% at freeze, routed 72.9% | release-1.0, 9c6bddf |
+| Clock skew, registers and macro pins | <= 0.6 ns every corner | 0.468 / 0.287 / 0.178 ns slow / typical / fast after routing | release-1.0 build, by hand, 9c6bddf |
+| Clock insertion delay | <= 3.0 ns every corner | 2.525 / 1.636 / 1.123 ns after routing | release-1.0 build, by hand, 9c6bddf |
+| Global-route overflow before detailed routing | none | 241 (Metal5 207), a miss, see runs/overflow.rst | release-1.0 build, 9c6bddf |
+| Router DRC | none | 0 | release-1.0 build, 9c6bddf |
+| DRC (main rules) and LVS of the GDS | clean | DRC 0 markers over the kit's 590 main rules, LVS clean | release-1.0, 9c6bddf |
 | DRC, the kit's extra rules | clean | density rules fail (91 markers, no metal fill); extra rules not finished, see runs/extra_drc.rst | run by hand on lay5, b14c1b6 |
-| Static IR drop at virus power | <= 1.6% a rail (2% at 1.25 times) | VDD 1.48% (17.7 mV), VSS 1.37% (16.4 mV) at the five taps a rail | lay5-full, b14c1b6 |
-| Power on the virus window | --- | 316.4 mW (macros 145.3 mW) | lay5-full, b14c1b6 |
-| Equivalence, netlist to RTL | proved | proved by sign-off and by the project's job | lay5-full and lay5 checks, b14c1b6 |
-| Scan chains | 16, balanced within one | 16 of 1,409 or 1,410, all shift in the final netlist's simulation | lay5 checks, b14c1b6 |
-| Memory BIST, final netlist | passes on all 18 macros | passes | lay5 checks, b14c1b6 |
-| Reset state, four-state netlist simulation | no control output unknown | passes on both netlists | lay5 checks, b14c1b6 |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 (seed 3: 28 of 30, 17 of 20) | mutants, 1a10c4e |
-| Coverage | 90% lines and branches | 99.6% lines, 97.9% branches | lay5-full, b14c1b6 |
+| Static IR drop at virus power | <= 1.6% a rail (2% at 1.25 times) | VDD 1.48% (17.7 mV), VSS 1.37% (16.4 mV) at the five taps a rail | release-1.0, 9c6bddf |
+| Power on the virus window | --- | 316.4 mW (macros 145.3 mW) | release-1.0, 9c6bddf |
+| Equivalence, netlist to RTL | proved | proved by sign-off and by the project's job | release-1.0, 9c6bddf |
+| Scan chains | 16, balanced within one | 16 of 1,409 or 1,410, all shift in the final netlist's simulation | release-1.0, 9c6bddf |
+| Memory BIST, final netlist | passes on all 18 macros | passes | release-1.0, 9c6bddf |
+| Reset state, four-state netlist simulation | no control output unknown | passes on both netlists | release-1.0, 9c6bddf |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 (seed 3: 29 of 30, 17 of 20, mutants-s3 at a45bd42) | release-1.0, 9c6bddf |
+| Coverage | 90% lines and branches | 99.6% lines, 98.0% branches | release-1.0, 9c6bddf |
 
 `LANES` is 4: it is the smallest count that meets the latency and the nearest
 to the planned size (`runs/trial_synthesis.rst`). This block is one flat
@@ -89,11 +91,12 @@ make ci
 ```
 
 runs the sign-off command's lock, design and bench checks and its mutants,
-the flow at full size through routing to GDS, the sign-off command's early check on
-the placed design, the floorplan check, and the project's checks of the
-routed layout and its netlists. From a clean clone of f9d63fc with an empty
-HOME it passed all 13 steps in 23 minutes, and its layout was the same, file
-for file, as lay5's (`6_final.v` and `6_final.def`). `make signoff` rebuilds
-every result from a clean checkout, including the views, and runs the
-project's checks and the whole sign-off. It was not run from a clean
-checkout as one command; its parts ran on lay5 as the table says.
+the flow at full size through routing to GDS, the sign-off command's early
+check on the placed design, the floorplan check, and the project's checks
+of the routed layout and its netlists. From a clean clone of f9d63fc with
+an empty HOME it passed all 13 steps in 23 minutes, and its layout was the
+same, file for file, as lay5's (`6_final.v` and `6_final.def`). `make
+signoff` rebuilds every result from a clean checkout, including the views,
+and runs the project's checks and the whole sign-off. It ran from a clean
+checkout of 9c6bddf as one command, in 64 minutes, and gave the release
+run release-1.0.
