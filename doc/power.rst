@@ -124,7 +124,20 @@ and third taps, the worst VDD pin reads 16.6 mV and the worst VSS pin, a
 clock buffer, 16.3 mV. No cells were spread for the drop.
 
 The stacks from the rails to TopMetal1 have two cuts a layer in lay5, for
-routing room, against ten in pgrid3. An estimate before the change put
-their cost at about 0.5 mV. lay5 reads 3.0 mV more on VDD than pgrid3, but
-the two layouts also differ in their placement and repair, so the stacks'
-share of that was not measured apart.
+routing room, against ten or more in pgrid3. An estimate before the change
+put their cost at about 0.5 mV, which was wrong. Trial e4 rebuilt lay5's
+scripts with the full stacks and nothing else changed (commit 4b30fd4 with
+``-max_columns 2`` removed), and sign-off's IR check alone
+(``--only ir``) read the following drop on it.
+
+=======  ====================  ====================  =================
+Rail     lay5, two cuts        e4, full stacks       Difference
+=======  ====================  ====================  =================
+VDD      1.48%, 17.7 mV        0.90%, 10.8 mV        6.9 mV
+VSS      1.37%, 16.4 mV        0.85%, 10.2 mV        6.2 mV
+=======  ====================  ====================  =================
+
+Most of the drop of lay5 is therefore in the stacks' vias, not in the
+stripes. The full stacks block the upright tracks under every TopMetal1
+stripe, and e4's global routing ended with an overflow of 980, 653 of it
+on Metal2 and Metal4, against 241 on lay5. Timing of e4 was not judged.

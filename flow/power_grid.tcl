@@ -59,7 +59,7 @@ foreach {from to} {0.1 0.3 0.3 0.5 0.5 0.7 0.7 0.9} {
 # Each stack from a rail to TopMetal1 blocks the upright Metal2 and Metal4
 # tracks across its width at every row. Two cuts a layer instead of the ten
 # or more that fit under a stripe free most of each stripe's column for
-# routing, at about 0.5 mV more drop.
+# routing, at about 7 mV more drop (doc/power.rst).
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # -----------------------------------------------------------------------------

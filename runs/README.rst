@@ -43,5 +43,6 @@ lay5-release        b14c1b6  release      +0.188 so  0        +0.080    ---     
 e1                  b14c1b6  global rt.   ---        ---      ---       215       ---    ---         overflow
 e2                  b14c1b6  global rt.   ---        ---      ---       482       ---    ---         overflow
 e3                  b14c1b6  global rt.   ---        ---      ---       270       ---    ---         overflow
+e4                  4b30fd4  GDS, IR      ---        ---      ---       980       0      ---         overflow, power
 release-1.0         9c6bddf  release      +0.188 so  0        +0.080    241       0      4.412       release_1_0
 ==================  =======  ===========  =========  =======  ========  ========  =====  ==========  ================

@@ -107,6 +107,13 @@ Global routing of the signed-off layout lay5 ends with an overflow of 241,
 and detailed routing clears it with no violation. No trial removed it. A layout without it needs more horizontal tracks across the centre
 (a taller band, which the frozen outline rules out, or fewer Metal5 supply
 stripes, which the drop rules out) or fewer nets across the gap's west
-edge, which is an RTL and unit-order change. The miss stays open in
+edge, which is an RTL and unit-order change.
+
+Trial e4 (doc/power.rst) showed that the two-cut rail stacks, not the
+stripes, hold most of lay5's drop: with full stacks the drop fell by
+6.9 mV on VDD and the overflow rose to 980, most of it upright. Full stacks
+in the lanes, where the worst drop lies at the east end and the upright
+tracks are free, could buy back enough drop to take the Metal5 stripes out
+of the centre's crowded column. That was not tried. The miss stays open in
 signoff/pending with this figure. The skew, which follows the overflow
 (runs/closure_3.rst), stays open with it.
