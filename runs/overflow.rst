@@ -61,9 +61,9 @@ run to both halves of the solver. That was not tried as a layout.
 3 Trials
 ========
 
-Three changes were each built from lay5's netlist with lay5's scripts and
+Four changes were each built from lay5's netlist with lay5's scripts and
 that one change, and were judged at global route, e1 and e2 at six threads
-and e3 at eight. None was adopted. The following table gives the global router's final overflow
+and e3 and e5 at eight. None was adopted. The following table gives the global router's final overflow
 with the earlier layouts whose changes were aimed at it.
 
 ========  ===========================================  =========  ========  ==========  =================
@@ -75,6 +75,8 @@ lay5      Full-length Metal5 supply stripes            241        207       16  
 e1        Macro-grid Metal5 pitch 30.24 um, not 15.12  215        114       79          2,834 at 2,350
 e2        West macro halves 80 um further west         482        396       40          2,985 at 2,300
 e3        Gap, both halves and stream pins 80 um east  270        211       38          2,715 at 1,800
+e5        No Metal5 supply stripe over x 2,300 to      100        77        18          ---
+          2,420 um in the band
 ========  ===========================================  =========  ========  ==========  =================
 
 Trial e1 frees Metal5 over the macros, where the router's tightest area
@@ -104,16 +106,39 @@ stopped at the project's clock check, and their routing was run by hand.
 ======
 
 Global routing of the signed-off layout lay5 ends with an overflow of 241,
-and detailed routing clears it with no violation. No trial removed it. A layout without it needs more horizontal tracks across the centre
+and detailed routing clears it with no violation. No trial removed it,
+and the best, e5 at 100, leaves too little margin on the drop to adopt. A layout without it needs more horizontal tracks across the centre
 (a taller band, which the frozen outline rules out, or fewer Metal5 supply
 stripes, which the drop rules out) or fewer nets across the gap's west
 edge, which is an RTL and unit-order change.
 
-Trial e4 (doc/power.rst) showed that the two-cut rail stacks, not the
-stripes, hold most of lay5's drop: with full stacks the drop fell by
-6.9 mV on VDD and the overflow rose to 980, most of it upright. Full stacks
-in the lanes, where the worst drop lies at the east end and the upright
-tracks are free, could buy back enough drop to take the Metal5 stripes out
-of the centre's crowded column. That was not tried. The miss stays open in
+Trial e5 kept the Metal5 supply stripes out of the crowded column, from
+2,300 to 2,420 um over the band, with a Metal5 obstruction that the grid
+builder honours and that is removed after global placement (commit
+3d56b6c with that change). Global routing then ended with an overflow of
+100, 28 of it still at the column and 21 in lane 1 near x 750 um, and
+detailed routing with no violation. Sign-off's slack and IR checks alone
+(``--only ir,slack``) passed on it with the following figures.
+
+=============================  ======================  ======================
+Figure                         lay5                    e5
+=============================  ======================  ======================
+Overflow after global route    241                     100
+Setup / hold slack, sign-off   +0.188 / +0.080 ns      +0.191 / +0.079 ns
+IR drop VDD                    1.48%, 17.7 mV,         1.54%, 18.5 mV,
+                               east end                x 2,138 um
+IR drop VSS                    1.37%, 16.4 mV          1.44%, 17.3 mV,
+                                                       x 1,965 um
+=============================  ======================  ======================
+
+The worst drop moved from the east end to the cells west of the cut,
+whose current now reaches the third tap over the rails alone, and VDD
+keeps 0.7 mV of margin. A wider cut, which the remaining overflow needs,
+would break the limit. Trial e4 (doc/power.rst) showed that the two-cut
+rail stacks, not the stripes, hold most of lay5's drop: with full stacks
+the drop fell by 6.9 mV on VDD and the overflow rose to 980, most of it
+upright. Full stacks where the upright tracks are free, with the stripes
+out of the crowded column, are the next layout to try. They were not
+tried. The miss stays open in
 signoff/pending with this figure. The skew, which follows the overflow
 (runs/closure_3.rst), stays open with it.
