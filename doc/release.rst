@@ -82,7 +82,8 @@ Item                                          Figure                           R
 Overflow before detailed routing              241, 207 on Metal5               release-1.0
 Slow-corner skew that follows the overflow    0.468 ns (limit 0.6 ns)          release-1.0
 The kit's density rules (no metal fill)       91 markers in ten rules          runs/extra_drc
-The kit's extra DRC rules                     no finished run                  runs/extra_drc
+The kit's extra DRC rules                     215 of 272 run, M1.c1 and 56     runs/extra_drc
+                                              without result
 ============================================  ===============================  ==============
 
 ``make signoff`` from a clean checkout reproduces the README's table. At

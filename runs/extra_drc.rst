@@ -55,12 +55,45 @@ M4Fil.h     Metal4 with fill at least 25% of any 800 x 800 um window    28
 M5Fil.h     Metal5 with fill at least 25% of any 800 x 800 um window    6
 ==========  ==========================================================  =======
 
-3 Open
+3 Second run
+============
+
+The extra rules ran again on the GDS of release-1.0, which is lay5's,
+beside the project's trial layouts and a CI run. The kit's deck was copied outside the
+repository with rule M1.c1 taken out, since that one rule had held the
+first run for most of its time, and was run in deep mode at ten threads::
+
+   klayout -b -r maximal_no_m1c1.drc -rd input=6_final.gds -rd topcell=gme \
+     -rd run_mode=deep -rd threads=10 -rd report=maximal.lyrdb
+
+It reached the place of M1.c1 after 2 hours 18 minutes and was stopped
+after 3 hours 1 minute, when 215 of the copy's 271 rules had reported. The
+following table gives the result.
+
+==============================================  ===========================
+Rules                                           Result
+==============================================  ===========================
+215 rules, NW.a to MIM.h                        no marker but M2.c1
+M2.c1, Metal2 endcap enclosure of Via1          4 markers, all inside the
+                                                kit's cell
+                                                RM_IHPSG13_2P_ROWDEC7 of the
+                                                histogram macros
+M1.c1                                           left out, not run
+56 rules, latch-up (LU), slits (Slt), NW.c1.dig  not reached
+to NW.e1.dig, LBE
+==============================================  ===========================
+
+The four M2.c1 markers lie in the row decoder of the kit's two-port SRAM,
+at the same two places of each of two placements of that cell inside the
+macro. The block does not draw them, and sign-off reads the macro as a
+black box.
+
+4 Open
 ======
 
-The extra rules must run alone on the machine, with nothing else that needs
-much memory, for three hours or more, and were not run again. The block has
-no metal fill, so it fails the kit's density rules. TopMetal2
-belongs to the chip, whose fill must meet TM2.c. Metal fill of Metal2 to
+Rule M1.c1 and the 56 rules that the second run did not reach have no
+result. A whole run of the deck needs more than three hours alone on the
+machine. The block has no metal fill, so it fails the kit's density rules.
+TopMetal2 belongs to the chip, whose fill must meet TM2.c. Metal fill of Metal2 to
 TopMetal1 in the block, followed by DRC, LVS and timing with the fill's
 capacitance, has not been tried.

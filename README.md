@@ -21,7 +21,7 @@ file, as layout lay5. Four project targets outside the sign-off command
 stay open, each with a row in `signoff/pending`: global routing ends with
 overflow before detailed routing (`runs/overflow.rst`), the slow-corner
 skew follows that overflow, the kit's density rules fail because the block
-draws no metal fill, and the kit's extra rules have no finished run
+draws no metal fill, and 57 of the kit's 272 extra rules have no result
 (`runs/extra_drc.rst`).
 
 | Target | Specification | Result | Run, commit |
@@ -36,7 +36,7 @@ draws no metal fill, and the kit's extra rules have no finished run
 | Global-route overflow before detailed routing | none | 241 (Metal5 207), a miss, see runs/overflow.rst | release-1.0 build, 9c6bddf |
 | Router DRC | none | 0 | release-1.0 build, 9c6bddf |
 | DRC (main rules) and LVS of the GDS | clean | DRC 0 markers over the kit's 590 main rules, LVS clean | release-1.0, 9c6bddf |
-| DRC, the kit's extra rules | clean | density rules fail (91 markers, no metal fill); extra rules not finished, see runs/extra_drc.rst | run by hand on lay5, b14c1b6 |
+| DRC, the kit's extra rules | clean | density rules fail (91 markers, no metal fill); 215 of 272 extra rules with markers only inside the kit's two-port SRAM, M1.c1 and 56 rules without result, see runs/extra_drc.rst | run by hand on the release-1.0 GDS, 9c6bddf |
 | Static IR drop at virus power | <= 1.6% a rail (2% at 1.25 times) | VDD 1.48% (17.7 mV), VSS 1.37% (16.4 mV) at the five taps a rail | release-1.0, 9c6bddf |
 | Power on the virus window | --- | 316.4 mW (macros 145.3 mW) | release-1.0, 9c6bddf |
 | Equivalence, netlist to RTL | proved | proved by sign-off and by the project's job | release-1.0, 9c6bddf |
