@@ -160,7 +160,9 @@ Beat       Bits       Field
 0          15:0       Frame number, counted from 0 after the core reset
 0          19:16      Live mask, bit ``k`` for layer ``k``
 0          23:20      Passes run
-0          63:24      Zero
+0          39:24      ``ERR_FRAME[15:0]``, abandoned frames
+0          55:40      ``ERR_FRAME[31:16]``, stray beats
+0          63:56      Zero
 2k+1       15:0       ``a0``, signed, 1/16 quarter-pel
 2k+1       31:16      ``a1``, signed, 1/256 quarter-pel per block
 2k+1       47:32      ``a2``, signed, 1/256 quarter-pel per block
@@ -173,6 +175,18 @@ Beat       Bits       Field
 
 The frame number is the number of frames that have started their seed since
 the core reset, minus one.
+
+Bits 55:24 of the header hold ``ERR_FRAME`` as a read of it returns it in the
+cycle in which the header beat is loaded into the south stream's output
+register, that is, its value before the edge at which ``s_valid`` rises with
+the header (or at which the header follows the previous beat). An error
+counted at that same edge is not in this header; it is in the next one. A
+stray beat is counted at the edge after the one that transfers it when the
+input holds no earlier beat, and later when earlier beats wait ahead of it.
+An abandoned frame is counted at the edge after the one that transfers its
+successor's first-pair beat, on the same condition. The header holds its
+value while ``s_ready`` is low, like every beat. Both halves saturate at
+65,535 as the register does, and reading ``ERR_FRAME`` does not clear it.
 
 3.3 Label packet
 ----------------

@@ -251,7 +251,31 @@ beats from a frame's last beat until the last pass has made its last field
 read, because the field holds one frame. Configuration words are accepted
 throughout, in stream order.
 
-3.2 Latency
+3.2 Frame errors in the parameter packet
+----------------------------------------
+
+The header beat of every parameter packet carries the frame-error counters
+of ``ERR_FRAME``: abandoned frames in bits 39:24 and stray beats in bits
+55:40, with bits 63:56 zero (interface document, South stream, Parameter
+packet). The receiver of the south stream so sees from each packet whether
+frames were abandoned or beats dropped since the previous packet, without a
+configuration read. The counters are those that a read of ``ERR_FRAME``
+returns in the cycle in which the output register loads the header, so an
+error counted at the loading edge itself is left to the next header. In
+particular, when a stray beat reaches the head of the input buffer in the
+cycle in which the header loads, the header carries the count without that
+beat, and the next packet's header carries it. A saturated half stays at
+65,535 in every later header. ``ERR_FRAME`` itself, its saturation,
+configuration reads and status packets are as before, and every other beat
+of the packet is unchanged.
+
+The reference model puts into each header the counters after every north
+beat up to the frame's last vector beat, in stream order. That matches the
+block whenever no error is counted between that beat and the header's
+loading edge. Errors in that interval depend on timing, and a bench checks
+them against its own count of the errors at the ports.
+
+3.3 Latency
 -----------
 
 The frame latency is counted from the edge that accepts the frame's last
