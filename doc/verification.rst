@@ -30,7 +30,8 @@ north.hex      North beats in order, 17 digits: ``n_kind`` then ``n_data``
 params.hex     Expected parameter beats, 16 digits each, 9 a frame
 labels.hex     Expected label beats, 16 digits each, 256 a frame
 status.hex     Expected status beats, 16 digits each
-sizes.hex      Four lines: the number of words in the four files above
+err_frame.hex  Largest ``ERR_FRAME`` of each parameter header, 8 digits each
+sizes.hex      Four lines: the number of words in the first four files
 =============  ===============================================================
 
 The bench compares each kind of south packet in order against its file,
@@ -40,43 +41,52 @@ exactly on the last beat of each packet.
 3 Cases
 =======
 
-=============  ===============================================================
-Case           Content
-=============  ===============================================================
-smoke          One frame, three affine regions with noise and outliers
-workload       Three frames back to back, two to four regions each
-virus          Host models for four layers, ``ERR_MAX``, ``T_MIN`` and
-               ``T_MAX`` at 4095, a field inverted from each block to the
-               next block of the same lane, two passes
-config         Register writes and reads, defaults, unknown and read-only
-               addresses, every ``MODEL`` word written by configuration word,
-               read back and used as a host layer, and a write of each
-               processing register sent right after a frame's last beat,
-               which would change that frame and must act on the next one
-               only, and a read behind the first two beats of a frame that
-               waits for the field. Two more frames take host layers under
-               the live masks 0b1100 and 0b1010. Each layer's model matches
-               a region and a caption does not move, so a label on a layer
-               outside the mask would show
-stalls         Three frames for random stalls and a long ``s_ready`` low
-hist_word      Two static fields whose vectors alternate between the two
-               bins of one histogram word, then three fields with
-               ``SEED_MIN`` = 41: a peak of 40 blocks passed by a later peak
-               of 41 and dropped, two motions whose smaller one holds 40
-               blocks, and a largest peak passed by a later one a block
-               larger
-rounding       One pass of host layer 0 with a zero model, so that each
-               residual is ``|vx| + |vy|``, with ``K_R`` = 0xFF and 8,156
-               inliers (the last four blocks fail ``ERR_MAX``). ``Sr`` is
-               chosen so that the threshold's exact value is
-               3191.5 + 1/(16n), 2.4e-9 of its value above a half step, and
-               a loss of 2^-28 in the solver rounds it down to 3191. The
-               reciprocal's divisor has bit 3 clear, so a divisor bit stuck
-               at 1 shows too
-frame_errors   An abandoned frame of one motion, then a frame of four motions
-               of 4,000, 2,500, 1,160 and 500 blocks, a long frame, stray
-               beats of kind 0 and 3, and reads of ``ERR_FRAME``
-=============  ===============================================================
+================  ===============================================================
+Case              Content
+================  ===============================================================
+smoke             One frame, three affine regions with noise and outliers
+workload          Three frames back to back, two to four regions each
+virus             Host models for four layers, ``ERR_MAX``, ``T_MIN`` and
+                  ``T_MAX`` at 4095, a field inverted from each block to the
+                  next block of the same lane, two passes
+config            Register writes and reads, defaults, unknown and read-only
+                  addresses, every ``MODEL`` word written by configuration word,
+                  read back and used as a host layer, and a write of each
+                  processing register sent right after a frame's last beat,
+                  which would change that frame and must act on the next one
+                  only, and a read behind the first two beats of a frame that
+                  waits for the field. Two more frames take host layers under
+                  the live masks 0b1100 and 0b1010. Each layer's model matches
+                  a region and a caption does not move, so a label on a layer
+                  outside the mask would show
+stalls            Three frames for random stalls and a long ``s_ready`` low
+hist_word         Two static fields whose vectors alternate between the two
+                  bins of one histogram word, then three fields with
+                  ``SEED_MIN`` = 41: a peak of 40 blocks passed by a later peak
+                  of 41 and dropped, two motions whose smaller one holds 40
+                  blocks, and a largest peak passed by a later one a block
+                  larger
+rounding          One pass of host layer 0 with a zero model, so that each
+                  residual is ``|vx| + |vy|``, with ``K_R`` = 0xFF and 8,156
+                  inliers (the last four blocks fail ``ERR_MAX``). ``Sr`` is
+                  chosen so that the threshold's exact value is
+                  3191.5 + 1/(16n), 2.4e-9 of its value above a half step, and
+                  a loss of 2^-28 in the solver rounds it down to 3191. The
+                  reciprocal's divisor has bit 3 clear, so a divisor bit stuck
+                  at 1 shows too
+frame_errors      An abandoned frame of one motion, then a frame of four motions
+                  of 4,000, 2,500, 1,160 and 500 blocks, a long frame, stray
+                  beats of kind 0 and 3, and reads of ``ERR_FRAME``
+err_header        Five one-pass frames of one pan each. Two abandoned frames
+                  and three stray beats come before frame 0, a read of ID and
+                  a reserved beat after frame 1, and five stray beats and a
+                  read of ``ERR_FRAME`` after frame 2. Then 65,530 stray
+                  beats, the last four of which find the stray half at
+                  65,535, come before frame 3, and two more before frame 4
+err_saturation    65,536 stray beats and 65,536 lone first-pair beats before a
+                  one-pass frame, so that each half counts one error past
+                  65,535, then one more of each before a second frame
+================  ===============================================================
 
 4 Bench runs
 ============

@@ -799,15 +799,99 @@ def case_rounding(lanes, report):
     return stream.beats, []
 
 
+# The bench sends parts of this stream at set times: the stray beat after
+# frame 1's read of ID so that it is counted at the edge that loads frame
+# 1's header behind that read's reply, and the beats after frame 2 up to the
+# read of ERR_FRAME while frame 2's header is held by s_ready low. Fields
+# are one pan each, with one pass, to keep the run short.
+ERR_PANS = [(-96.0, 40.0), (128.0, -72.0), (36.0, 200.0), (-260.0, -16.0), (8.0, 12.0)]
+
+
+def pan_frame(rng, motion):
+    tx, ty = motion
+    return smooth_field([Region("pan", everywhere(), (tx, 0.0, 0.0, ty, 0.0, 0.0))], rng)
+
+
+def stray_beats(rng, count):
+    return [(rng.choice((KIND_VECTOR, KIND_RESERVED)), rng.getrandbits(64)) for _ in range(count)]
+
+
+def case_err_header(lanes, report):
+    rng    = random.Random(83)
+    frames = [pan_frame(rng, motion) for motion in ERR_PANS]
+    stream = Stream(0xEA00)
+    stream.write(gme.PASSES, 1)
+
+    # abandoned frames and stray beats ahead of frame 0
+    stream.add(stray_beats(rng, 2))
+    stream.add(frame_beats(frames[1].words, count=10))
+    stream.beats.append((KIND_RESERVED, rng.getrandbits(64)))
+    stream.add(frame_beats(frames[2].words, count=3))
+    stream.add(frame_beats(frames[0].words))
+    stream.read(gme.ERR_FRAME)
+
+    # frame 1, a read, and the stray beat for its header's loading edge
+    stream.add(frame_beats(frames[1].words))
+    stream.read(gme.ID)
+    stream.beats.append((KIND_RESERVED, rng.getrandbits(64)))
+
+    # frame 2, and stray beats while its header is held
+    stream.add(frame_beats(frames[2].words))
+    stream.add(stray_beats(rng, 5))
+    stream.read(gme.ERR_FRAME)
+
+    # stray half at 65,535 for the last four of these beats, then frames 3 and 4
+    block = gme.Gme().run(stream.beats)
+    stream.add(stray_beats(rng, gme.COUNTER_MAX - block.stray + 4))
+    stream.add(frame_beats(frames[3].words))
+    stream.add(stray_beats(rng, 2))
+    stream.add(frame_beats(frames[4].words))
+    stream.read(gme.ERR_FRAME)
+    stream.read(gme.ID)
+
+    # Frame 1's header lacks the stray beat that frame 2's carries, and the
+    # stray half saturates before frame 3
+    headers = [result.errors for result in gme.Gme().run(stream.beats).frames]
+    report.append("  err_header: ERR_FRAME in the headers " + " ".join(f"{value:08x}" for value in headers))
+    assert headers[0] == headers[1] == 0x00030002
+    assert headers[2] == headers[1] + (1 << 16)
+    assert headers[3] == headers[4] == gme.COUNTER_MAX << 16 | 2
+    return stream.beats, list(enumerate(frames))
+
+
+# Both halves of ERR_FRAME saturated, one count past the largest value, before
+# frame 0, and one more of each before frame 1. About 34 million cycles.
+def case_err_saturation(lanes, report):
+    rng    = random.Random(89)
+    frames = [pan_frame(rng, motion) for motion in ERR_PANS[:2]]
+    stream = Stream(0xE500)
+    stream.write(gme.PASSES, 1)
+    stream.add(stray_beats(rng, gme.COUNTER_MAX + 1))
+    for _ in range(gme.COUNTER_MAX + 1):
+        stream.beats.append((KIND_FIRST, rng.getrandbits(64)))
+    stream.add(frame_beats(frames[0].words))
+    stream.read(gme.ERR_FRAME)
+    stream.beats.append((KIND_FIRST, rng.getrandbits(64)))
+    stream.add(stray_beats(rng, 1))
+    stream.add(frame_beats(frames[1].words))
+    stream.read(gme.ERR_FRAME)
+    stream.read(gme.ID)
+    block = gme.Gme().run(stream.beats)
+    assert all(result.errors == 0xFFFFFFFF for result in block.frames)
+    return stream.beats, list(enumerate(frames))
+
+
 CASES = {
-    "smoke":        case_smoke,
-    "workload":     case_workload,
-    "virus":        case_virus,
-    "config":       case_config,
-    "stalls":       case_stalls,
-    "hist_word":    case_hist_word,
-    "frame_errors": case_frame_errors,
-    "rounding":     case_rounding,
+    "smoke":          case_smoke,
+    "workload":       case_workload,
+    "virus":          case_virus,
+    "config":         case_config,
+    "stalls":         case_stalls,
+    "hist_word":      case_hist_word,
+    "frame_errors":   case_frame_errors,
+    "rounding":       case_rounding,
+    "err_header":     case_err_header,
+    "err_saturation": case_err_saturation,
 }
 
 
@@ -830,6 +914,7 @@ def write_case(folder, name, lanes, beats, block):
     write_hex(folder / "params.hex", header, block.params, 16)
     write_hex(folder / "labels.hex", header, block.labels, 16)
     write_hex(folder / "status.hex", header, block.status, 16)
+    write_hex(folder / "err_frame.hex", header, block.header_limits(), 8)
     sizes = [len(north), len(block.params), len(block.labels), len(block.status)]
     write_hex(folder / "sizes.hex",  header, sizes,        8)
 

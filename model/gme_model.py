@@ -401,6 +401,7 @@ class FrameResult:
     inliers:    list
     labels:     list
     history:    list = field(default_factory=list)
+    errors:     int  = 0
 
 
 def run_frame(number, histogram, vectors, work):
@@ -439,7 +440,7 @@ def run_frame(number, histogram, vectors, work):
 # -----------------------------------------------------------------------------
 
 def parameter_packet(result):
-    words = [result.number | result.mask << 16 | result.passes << 20]
+    words = [result.number | result.mask << 16 | result.passes << 20 | result.errors << 24]
     for k in range(LAYERS):
         if not result.mask >> k & 1:
             words += [0, 0]
@@ -487,6 +488,9 @@ class Gme:
         self.labels    = []
         self.status    = []
         self.frames    = []
+        self.counted   = []
+        self.starts    = []
+        self.ends      = []
 
     # North beats
     def beat(self, kind, data):
@@ -503,6 +507,9 @@ class Gme:
             self.vector_pair(data)
         else:
             self.stray = min(self.stray + 1, COUNTER_MAX)
+        if kind == KIND_FIRST:
+            self.starts.append(len(self.counted))
+        self.counted.append(self.error_frame())
 
     def run(self, beats):
         for kind, data in beats:
@@ -530,16 +537,35 @@ class Gme:
         self.seeded += 1
         vectors = [decode_vector(word) for word in self.field]
         result  = run_frame(number, histogram, vectors, work)
+        result.errors = self.error_frame()
+        self.ends.append(len(self.counted))
         self.frames.append(result)
         self.params += parameter_packet(result)
         self.labels += label_packet(result)
+
+    def error_frame(self):
+        return self.stray << 16 | self.abandoned
+
+    # A header can load as late as the seed of the next frame, which waits
+    # for it, so the block has not yet taken the first-pair beat that
+    # follows the next frame's last beat. The counters before that beat, or
+    # at the end of the stream, bound each header's ERR_FRAME from above.
+    def header_limits(self):
+        limits = []
+        for number in range(len(self.ends)):
+            stop = len(self.counted)
+            if number + 1 < len(self.ends):
+                later = [index for index in self.starts if index > self.ends[number + 1]]
+                stop  = later[0] if later else stop
+            limits.append(self.counted[stop - 1])
+        return limits
 
     # Configuration words
     def read(self, address):
         if address in TIMED:
             raise ModelError(f"{REGISTERS[address][0]} depends on timing")
         if address == ERR_FRAME:
-            return self.stray << 16 | self.abandoned
+            return self.error_frame()
         if address == ERR_CONFIG:
             return self.dropped
         return self.registers[address]
@@ -581,9 +607,11 @@ def read_north(path):
 
 def summary(block):
     lines = []
-    for result in block.frames:
+    for result, limit in zip(block.frames, block.header_limits()):
         live = [k for k in range(LAYERS) if result.mask >> k & 1]
-        lines.append(f"frame {result.number}: live {result.mask:04b}, passes {result.passes}")
+        lines.append(f"frame {result.number}: live {result.mask:04b}, passes {result.passes}, "
+                     f"ERR_FRAME {result.errors:08x}"
+                     f"{'' if limit == result.errors else f' to {limit:08x} by timing'}")
         lines.append("  layer      a0     a1     a2      b0     b1     b2  thresh  inliers  labels")
         for k in live:
             model = result.models[k]
@@ -610,7 +638,7 @@ def main(arguments):
 
     failures = 0
     for name, words in (("params", block.params), ("labels", block.labels),
-                        ("status", block.status)):
+                        ("status", block.status), ("err_frame", block.header_limits())):
         expected = read_hex(folder / f"{name}.hex")
         same     = expected == words
         failures += not same
