@@ -96,6 +96,7 @@ module gme
   logic        frame_sent;
   logic        frame_abandoned;
   logic        stray_beat;
+  logic [31:0] err_frame;
 
   // Working set
   logic                   ws_load;
@@ -256,6 +257,7 @@ module gme
     .frame_sent      (frame_sent),
     .frame_abandoned (frame_abandoned),
     .stray_beat      (stray_beat),
+    .err_frame       (err_frame),
     .bist_start      (bist_start),
     .bist_fail       (bist_fail),
     .bist_running    (bist_running),
@@ -490,6 +492,7 @@ module gme
     .live        (live),
     .thresholds  (thresholds),
     .inliers     (inliers),
+    .err_frame   (err_frame),
     .lrd_en      (lrd_en),
     .lrd_buffer  (lrd_buffer),
     .lrd_addr    (lrd_addr),

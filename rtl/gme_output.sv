@@ -17,6 +17,7 @@ module gme_output
   input  logic [LAYERS-1:0]                live,
   input  logic [LAYERS*THRESHOLD_BITS-1:0] thresholds,
   input  logic [LAYERS*N_BITS-1:0]         inliers,
+  input  logic [31:0]                      err_frame,
 
   output logic                             lrd_en,
   output logic                             lrd_buffer,
@@ -159,7 +160,8 @@ module gme_output
   // Parameter beats
   // --------------------------------------------------------------------------
 
-  // Beats 2k+1 and 2k+2 carry layer k
+  // Beat 0 is the header, with ERR_FRAME as read in the cycle in which the
+  // header loads. Beats 2k+1 and 2k+2 carry layer k.
   logic [3:0]  param_index;
   logic [1:0]  layer;
   logic [63:0] param_beat;
@@ -172,6 +174,7 @@ module gme_output
       param_beat[15:0]  = param_frame;
       param_beat[19:16] = live;
       param_beat[23:20] = param_passes;
+      param_beat[55:24] = err_frame;
     end else if (live[layer]) begin
       if (param_index[0]) begin
         param_beat[47:0]  = models[layer*MODEL_BITS +: 48];

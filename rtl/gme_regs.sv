@@ -28,6 +28,7 @@ module gme_regs
   input  logic                   frame_sent,
   input  logic                   frame_abandoned,
   input  logic                   stray_beat,
+  output logic [31:0]            err_frame,
 
   output logic                   bist_start,
   input  logic [17:0]            bist_fail,
@@ -106,6 +107,9 @@ module gme_regs
 
   logic [63:0][31:0]                     image;
 
+  // ERR_FRAME as a read returns it, also carried by each parameter header
+  assign err_frame = {stray_beats, abandoned_frames};
+
   // Read image, zero where no register is mapped
   always_comb begin
     image = '0;
@@ -120,7 +124,7 @@ module gme_regs
     image[ADDR_SEED_CTRL[5:0]]  = {24'd0, seed_mask, 3'd0, seed_host};
     image[ADDR_SEED_MIN[5:0]]   = {19'd0, seed_min};
     image[ADDR_FRAMES[5:0]]     = {16'd0, frames};
-    image[ADDR_ERR_FRAME[5:0]]  = {stray_beats, abandoned_frames};
+    image[ADDR_ERR_FRAME[5:0]]  = err_frame;
     image[ADDR_ERR_CONFIG[5:0]] = {16'd0, dropped_writes};
     for (int i = 0; i < MODEL_WORDS; i++) begin
       image[ADDR_MODEL[5:0] + 6'(i)] = {16'd0, model[i]};
