@@ -9,8 +9,9 @@
 # With FILL=none the same extraction runs without it, for the difference.
 # Inputs come from the environment: DATABASE, CORNER (slow or fast), FILL,
 # RCX_RULES, CAP_SCALE (sign-off's capacitance scale of the corner), SPEF
-# (a scratch file) and REPORT. One corner is loaded a session. With the
-# fill grounded, a negative setup or hold slack fails the check.
+# (a scratch file), REPORT and optionally THROUGH, a pin pattern whose
+# paths are reported apart. One corner is loaded a session. With the fill
+# grounded, a negative setup or hold slack fails the check.
 
 set corner $::env(CORNER)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -83,6 +84,23 @@ close $report
 report_checks -path_delay max -group_path_count 3 -format end >> $::env(REPORT)
 report_checks -path_delay min -group_path_count 3 -format end >> $::env(REPORT)
 puts [format "corner %s fill %s setup_slack %.4f hold_slack %.4f" $corner $::env(FILL) $setup $hold]
+
+# Paths through the pins that THROUGH names, such as an ECO's new cells
+if {[info exists ::env(THROUGH)] && $::env(THROUGH) ne ""} {
+  set pins [get_pins $::env(THROUGH)]
+  if {[llength $pins] == 0} {
+    puts "FAIL no pin matches $::env(THROUGH)"
+    exit 1
+  }
+  set through {}
+  foreach delay {max min} {
+    set ends [find_timing_paths -through $pins -path_delay $delay]
+    lappend through [get_property [lindex $ends 0] slack]
+    report_checks -through $pins -path_delay $delay -format full_clock_expanded >> $::env(REPORT)
+  }
+  puts [format "corner %s fill %s through %s setup_slack %.4f hold_slack %.4f" \
+    $corner $::env(FILL) $::env(THROUGH) {*}$through]
+}
 
 # With the fill grounded, both slacks must stay at or above zero.
 if {$::env(FILL) eq "ground" && ($setup < 0 || $hold < 0)} {
