@@ -161,9 +161,10 @@ endef
 # timed at the slow and the fast corner with the fill extracted as grounded
 # metal, which bounds its load, and without it, for the difference. One
 # session each; the check fails when a slack with the fill is negative or
-# when the database holds no fill.
+# when the database holds no fill. The ECO's new paths are reported apart.
 FILL_DIR       = $(CHECK_DIR)/fill
 FILL_DATABASE ?= $(RESULTS_DIR)/6_final.odb
+FILL_THROUGH  ?= $(if $(filter eco,$(VARIANT)),eco_header_*/X)
 
 fill-timing:
 	test -f $(FILL_DATABASE) || { echo "no $(FILL_DATABASE)"; exit 1; }
@@ -171,12 +172,13 @@ fill-timing:
 	for corner in slow fast; do \
 	  for fill in none ground; do \
 	    log=$(FILL_DIR)/$${corner}_$$fill.log; \
-	    (cd $(PROJECT_DIR) && DATABASE=$(FILL_DATABASE) CORNER=$$corner FILL=$$fill RCX_RULES=$(RCX_RULES) \
+	    (cd $(PROJECT_DIR) && DATABASE=$(FILL_DATABASE) CORNER=$$corner FILL=$$fill RCX_RULES=$(RCX_RULES) THROUGH="$(FILL_THROUGH)" \
 	      CAP_SCALE=$$(if [ $$corner = slow ]; then echo $(CAP_SCALE_slow); else echo $(CAP_SCALE_fast); fi) \
 	      SPEF=$(FILL_DIR)/$${corner}_$$fill.spef REPORT=$(FILL_DIR)/$${corner}_$$fill.rpt \
 	      $(LAYOUT) -threads $(CHECK_THREADS) -exit scripts/fill_timing.tcl > $$log 2>&1) \
 	      || { grep -E "^(FAIL|corner)" $$log || tail -n 20 $$log; exit 1; }; \
 	    grep "^corner" $$log || { echo "no slack in $$log"; exit 1; }; \
+	    [ -z "$(FILL_THROUGH)" ] || grep -q "^corner .* through" $$log || { echo "no slack through $(FILL_THROUGH) in $$log"; exit 1; }; \
 	  done; \
 	done
 

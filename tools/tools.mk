@@ -8,10 +8,15 @@ LANES       ?= 4
 RUN         ?= lanes_$(LANES)
 RTL_FILES   ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 
-FLOW_DIR    = $(PROJECT_DIR)/build/flow/$(RUN)
-SYNTH_DIR   = $(FLOW_DIR)/synth
-RESULTS_DIR = $(FLOW_DIR)/results/ihp-sg13g2/gme/base
-REPORTS_DIR = $(FLOW_DIR)/reports/ihp-sg13g2/gme/base
+# The stages from synthesis to routing write the variant base. The checks
+# judge the layout of VARIANT, which is the ECO on release 1.1 by default.
+VARIANT     ?= eco
+FLOW_DIR     = $(PROJECT_DIR)/build/flow/$(RUN)
+SYNTH_DIR    = $(FLOW_DIR)/synth
+BASE_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/gme/base
+BASE_REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/gme/base
+RESULTS_DIR  = $(FLOW_DIR)/results/ihp-sg13g2/gme/$(VARIANT)
+REPORTS_DIR  = $(FLOW_DIR)/reports/ihp-sg13g2/gme/$(VARIANT)
 
 SYNTHESIS = gatesyn
 LAYOUT    = /usr/local/bin/laypnr
@@ -29,9 +34,9 @@ LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
                 OPENROAD_EXE=$(LAYOUT) \
                 SYNTH_NETLIST_FILES=$(SYNTH_DIR)/gme.v \
                 FILL_CONFIG=$(PROJECT_DIR)/flow/fill.json \
-                -o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
+                -o $(BASE_RESULTS)/1_2_yosys.v -o $(BASE_RESULTS)/1_2_yosys.sdc
 
-.PHONY: tools-check synth floorplan place cts route finish defs picture routed-picture congestion-picture check-floorplan \
+.PHONY: tools-check synth floorplan place cts route finish defs eco picture routed-picture congestion-picture check-floorplan \
         check-chains clock-check scan-shift net-crossings layout-clean FORCE
 
 # -----------------------------------------------------------------------------
@@ -82,23 +87,23 @@ synth: $(SYNTH_DIR)/gme.v
 # -----------------------------------------------------------------------------
 
 # A new netlist or new layout settings start the layout afresh.
-$(RESULTS_DIR)/1_2_yosys.v: $(SYNTH_DIR)/gme.v $(FLOW_DIR)/layout_inputs.sha
-	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects
-	mkdir -p $(RESULTS_DIR)
-	cp $(PROJECT_DIR)/flow/layout.sdc $(RESULTS_DIR)/1_2_yosys.sdc
+$(BASE_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/gme.v $(FLOW_DIR)/layout_inputs.sha
+	rm -rf $(FLOW_DIR)/*/ihp-sg13g2/gme/base
+	mkdir -p $(BASE_RESULTS)
+	cp $(PROJECT_DIR)/flow/layout.sdc $(BASE_RESULTS)/1_2_yosys.sdc
 	cp $(SYNTH_DIR)/gme.v $@
 
-floorplan: $(RESULTS_DIR)/1_2_yosys.v
+floorplan: $(BASE_RESULTS)/1_2_yosys.v
 	cd $(PROJECT_DIR) && $(LAYOUT_FLOW) floorplan
 
-place: $(RESULTS_DIR)/1_2_yosys.v
+place: $(BASE_RESULTS)/1_2_yosys.v
 	cd $(PROJECT_DIR) && $(LAYOUT_FLOW) place
 
 # The clock tree is checked as soon as it stands, so that routing and every
 # later stage wait for it.
-cts: $(RESULTS_DIR)/1_2_yosys.v
+cts: $(BASE_RESULTS)/1_2_yosys.v
 	cd $(PROJECT_DIR) && $(LAYOUT_FLOW) cts
-	$(call check_clock_tree,4_cts)
+	$(call check_clock_tree,4_cts,$(BASE_RESULTS),$(BASE_REPORTS))
 
 route: cts
 	cd $(PROJECT_DIR) && $(LAYOUT_FLOW) route
@@ -106,13 +111,51 @@ route: cts
 finish: route
 	cd $(PROJECT_DIR) && $(LAYOUT_FLOW) finish
 
+# -----------------------------------------------------------------------------
+# ECO on release 1.1
+# -----------------------------------------------------------------------------
+
+# The ECO stage edits the routed and filled database of release 1.1 and
+# writes the fill stage's result of the variant eco. The flow's own final
+# stages then write its netlist, DEF, SPEF, reports and GDS.
+ECO_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/gme/eco
+ECO_REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/gme/eco
+ECO_LOGS    = $(FLOW_DIR)/logs/ihp-sg13g2/gme/eco
+ECO_INPUTS  = $(sort $(wildcard $(PROJECT_DIR)/eco/*)) $(PROJECT_DIR)/flow/fill.json \
+              $(PROJECT_DIR)/flow/wire_rc.tcl $(PROJECT_DIR)/tools/tools.mk
+
+$(FLOW_DIR)/eco_inputs.sha: FORCE
+	mkdir -p $(FLOW_DIR)
+	cat $(ECO_INPUTS) | sha256sum > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RELEASE_1_1_CHECKED) $(FLOW_DIR)/eco_inputs.sha
+	rm -rf $(FLOW_DIR)/*/ihp-sg13g2/gme/eco
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	cp $(RELEASE_1_1_RESULTS)/1_2_yosys.sdc $(RELEASE_1_1_RESULTS)/6_final.sdc $(ECO_RESULTS)/
+	cp $(RELEASE_1_1_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cd $(PROJECT_DIR) && START_DATABASE=$(RELEASE_1_1_RESULTS)/6_final.odb START_SDC=$(RELEASE_1_1_RESULTS)/6_final.sdc \
+	  SLOW_LIB_FILES="$(LIBS_slow)" FAST_LIB_FILES="$(LIBS_fast)" WIRE_RC_FILE=flow/wire_rc.tcl \
+	  FILL_CONFIG=flow/fill.json DRC_REPORT=$(ECO_REPORTS)/5_route_drc.rpt RESULT_DATABASE=$@.new \
+	  $(LAYOUT) -threads 8 -exit eco/header_counters.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
+	  || { tail -n 20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
+	grep "^eco:" $(ECO_LOGS)/6_0_eco.log | head -n 3
+	mv $@.new $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	cd $(PROJECT_DIR) && $(LAYOUT_FLOW) FLOW_VARIANT=eco do-6_report do-gds > $(ECO_LOGS)/final.make.log 2>&1 \
+	  || { tail -n 20 $(ECO_LOGS)/final.make.log; exit 1; }
+
+eco: $(ECO_RESULTS)/6_final.gds
+
 # DEF of each saved stage, beside its database.
 STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
          3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place 4_cts 5_route 6_final
 
 defs:
 	for stage in $(STAGES); do \
-	  database=$(RESULTS_DIR)/$$stage.odb; def=$(RESULTS_DIR)/$$stage.def; \
+	  database=$(BASE_RESULTS)/$$stage.odb; def=$(BASE_RESULTS)/$$stage.def; \
 	  if [ -f $$database ] && [ ! $$def -nt $$database ]; then \
 	    (cd $(PROJECT_DIR) && DATABASE=$$database DEF=$$def $(LAYOUT) -exit flow/write_def.tcl > $$def.log 2>&1) || exit 1; \
 	  fi; \
@@ -121,17 +164,17 @@ defs:
 # OpenROAD draws the placed and the routed DEF, since the layout tool draws
 # no pictures.
 picture: defs
-	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen DEF=$(RESULTS_DIR)/3_place.def PICTURE=$(REPORTS_DIR)/placement.png \
-	  $(PICTURES) -no_splash -exit flow/picture.tcl > $(REPORTS_DIR)/placement.png.log 2>&1
+	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen DEF=$(BASE_RESULTS)/3_place.def PICTURE=$(BASE_REPORTS)/placement.png \
+	  $(PICTURES) -no_splash -exit flow/picture.tcl > $(BASE_REPORTS)/placement.png.log 2>&1
 
-routed-picture: defs
+routed-picture: eco
 	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen DEF=$(RESULTS_DIR)/6_final.def PICTURE=$(REPORTS_DIR)/routing.png ROUTING=1 \
 	  $(PICTURES) -no_splash -exit flow/picture.tcl > $(REPORTS_DIR)/routing.png.log 2>&1
 
 # Global-route congestion of the tree stage, drawn over the cells
 congestion-picture: defs
-	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen DEF=$(RESULTS_DIR)/4_cts.def PICTURE=$(REPORTS_DIR)/congestion.png CONGESTION=$(REPORTS_DIR)/congestion.rpt RESOLUTION=4.0 \
-	  $(PICTURES) -no_splash -exit flow/picture.tcl > $(REPORTS_DIR)/congestion.png.log 2>&1
+	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen DEF=$(BASE_RESULTS)/4_cts.def PICTURE=$(BASE_REPORTS)/congestion.png CONGESTION=$(BASE_REPORTS)/congestion.rpt RESOLUTION=4.0 \
+	  $(PICTURES) -no_splash -exit flow/picture.tcl > $(BASE_REPORTS)/congestion.png.log 2>&1
 
 # Signal nets crossing each cut line along the length, with the units of the
 # nets at the lines in CUTS
@@ -139,15 +182,15 @@ CROSSINGS_STAGE ?= 4_cts
 CUTS            ?=
 
 net-crossings:
-	cd $(PROJECT_DIR) && DATABASE=$(RESULTS_DIR)/$(CROSSINGS_STAGE).odb CUTS="$(CUTS)" \
-	  $(LAYOUT) -exit scripts/net_crossings.tcl > $(REPORTS_DIR)/net_crossings_$(CROSSINGS_STAGE).rpt 2>&1
+	cd $(PROJECT_DIR) && DATABASE=$(BASE_RESULTS)/$(CROSSINGS_STAGE).odb CUTS="$(CUTS)" \
+	  $(LAYOUT) -exit scripts/net_crossings.tcl > $(BASE_REPORTS)/net_crossings_$(CROSSINGS_STAGE).rpt 2>&1
 
 check-floorplan: defs
-	cd $(PROJECT_DIR) && python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/3_place.def \
+	cd $(PROJECT_DIR) && python3 scripts/check_floorplan.py --def $(BASE_RESULTS)/3_place.def \
 	  --config flow/config.mk --lanes $(LANES)
 
 # The chains again on the routed layout, after hold repair and the router.
-check-chains: defs
+check-chains: eco
 	cd $(PROJECT_DIR) && python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/6_final.def \
 	  --config flow/config.mk --lanes $(LANES)
 
@@ -156,17 +199,17 @@ check-chains: defs
 # -----------------------------------------------------------------------------
 
 # Skew and insertion delay of clk over registers and macro clock pins, one
-# corner a session: after the tree with placement wires, or on the routed
-# layout with CLOCK_STAGE=6_final and its extracted wires.
-CLOCK_STAGE   ?= 4_cts
+# corner a session: on the routed layout with its extracted wires, or after
+# the tree with placement wires (CLOCK_STAGE=4_cts, of the variant base).
+CLOCK_STAGE   ?= 6_final
 CLOCK_CORNERS  = slow typ fast
 
 define check_clock_tree
 status=0; \
 for corner in $(CLOCK_CORNERS); do \
-  log=$(REPORTS_DIR)/clock_skew_$(1)_$$corner.log; \
-  (cd $(PROJECT_DIR) && CORNER=$$corner DATABASE=$(RESULTS_DIR)/$(1).odb SDC=flow/layout.sdc \
-    SPEF=$(if $(filter 6_final,$(1)),$(RESULTS_DIR)/6_final.spef) REPORT=$(REPORTS_DIR)/clock_skew_$(1)_$$corner.rpt \
+  log=$(3)/clock_skew_$(1)_$$corner.log; \
+  (cd $(PROJECT_DIR) && CORNER=$$corner DATABASE=$(2)/$(1).odb SDC=flow/layout.sdc \
+    SPEF=$(if $(filter 6_final,$(1)),$(2)/6_final.spef) REPORT=$(3)/clock_skew_$(1)_$$corner.rpt \
     $(LAYOUT) -threads 8 -exit scripts/clock_skew.tcl > $$log 2>&1); \
   result=$$?; grep -E "^(ok|FAIL|corner)" $$log; \
   [ $$result -eq 0 ] || status=1; \
@@ -175,7 +218,7 @@ exit $$status
 endef
 
 clock-check:
-	$(call check_clock_tree,$(CLOCK_STAGE))
+	$(call check_clock_tree,$(CLOCK_STAGE),$(if $(filter 4_cts,$(CLOCK_STAGE)),$(BASE_RESULTS),$(RESULTS_DIR)),$(if $(filter 4_cts,$(CLOCK_STAGE)),$(BASE_REPORTS),$(REPORTS_DIR)))
 
 # -----------------------------------------------------------------------------
 # Scan shift
