@@ -56,6 +56,7 @@
       "+test=hist_word",
       "+test=resets",
       "+test=frame_errors",
+      "+test=err_header",
       "+test=bist",
       "+test=bist_fault +stuck_macro=g_label_buffer[1].g_label[2].u_label.u_sram +stuck_bit=5"
     ]

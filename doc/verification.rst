@@ -38,6 +38,16 @@ The bench compares each kind of south packet in order against its file,
 because the order between kinds depends on timing. ``s_last`` must be set
 exactly on the last beat of each packet.
 
+A header's ``ERR_FRAME`` bits in ``params.hex`` are the model's counters
+after the frame's last vector beat. Errors counted between that beat and the
+edge that loads the header depend on timing. The bench therefore takes each
+half of those bits as correct when it lies between the model's value and the
+smaller of the ``err_frame.hex`` limit and its own count of errors whose
+beats were taken at least two edges before the header loaded. The two bounds
+meet for every header but frame 0 of frame_errors, where five beats of a long
+frame and a reserved beat follow the frame's last beat (the model gives
+0x00020001 to 0x00080002), and the bench prints the range it applied.
+
 3 Cases
 =======
 
@@ -123,11 +133,38 @@ test=resets        Each reset alone in mid-traffic, a short ``rst_n`` pulse,
                    after a request that a core reset ended not before the
                    ninth edge after that request's ``tp_ack``
 test=frame_errors  Abandoned, short and long frames and stray beats
+test=err_header    Abandoned frames and stray beats ahead of frame 0 in its
+                   header and in a later test-port read of ``ERR_FRAME``. A
+                   stray beat taken at the edge before the one that loads
+                   frame 1's header, which waits behind a status reply held
+                   by ``s_ready`` low, is not in that header and is in frame
+                   2's. Frame 2's header stays as loaded while ``s_ready`` is
+                   low and five stray beats are counted. The stray half stays
+                   at 65,535 in the headers of frames 3 and 4 and in
+                   ``ERR_FRAME``
 test=bist          A core reset stops a running BIST and clears its state,
                    then March C- passes on all 18 macros
 test=bist_fault    As bist, and a stuck bit in one label macro's model is
                    reported
 =================  ===========================================================
+
+Every run checks the ``ERR_FRAME`` bits of each parameter header as section
+2 gives. The bench takes the edge that loaded a header to be the rising edge
+just before the first falling edge at which it sees the header, and it
+fails test=err_header when frame 1's header does not load at the edge after
+the one that takes the stray beat.
+
+Both halves of ``ERR_FRAME`` are saturated at the ports by
+``+test=err_saturation``. Each abandoned frame costs a histogram clear, so
+the run takes about 34 million cycles and is kept out of the sign-off list,
+whose runs are repeated for gate-level simulation and mutants. A write of
+the counter through the hierarchy would make it short, but the sign-off
+bench rules forbid reaching inside the design. The run is made by hand with
+the bench that ``make bench`` builds, from the project root:
+
+.. code-block:: sh
+
+   build/signoff/bench/bench/obj/bench +test=err_saturation +period_ns=7.692
 
 In every run a monitor holds the test port to its handshake. It fails when
 ``tp_ack`` rises without a request or falls while the request is high, and

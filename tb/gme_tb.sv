@@ -15,6 +15,7 @@ module gme_tb;
   localparam int PARAM_BEATS  = 9;
   localparam int LABEL_BEATS  = 256;
   localparam int CLEAR_CYCLES = 512;
+  localparam int COUNTER_MAX  = 65535;
 
   // North and south beat kinds
   localparam logic [1:0] KIND_VECTORS = 2'd0;
@@ -56,8 +57,9 @@ module gme_tb;
   };
 
   // Case file capacity
-  localparam int NORTH_WORDS  = 32768;
+  localparam int NORTH_WORDS  = 262144;
   localparam int PARAM_WORDS  = 1024;
+  localparam int PACKETS      = PARAM_WORDS / PARAM_BEATS;
   localparam int LABEL_WORDS  = 16384;
   localparam int STATUS_WORDS = 1024;
 
@@ -87,6 +89,7 @@ module gme_tb;
   localparam int SOUTH_READY  = 0;
   localparam int SOUTH_RANDOM = 1;
   localparam int SOUTH_HOLD   = 2;
+  localparam int SOUTH_FROM   = 3;
   localparam int HOLD_CYCLES  = 6000;
 
   // STATUS bits
@@ -224,6 +227,7 @@ module gme_tb;
   logic [63:0] param_words  [PARAM_WORDS];
   logic [63:0] label_words  [LABEL_WORDS];
   logic [63:0] status_words [STATUS_WORDS];
+  logic [31:0] error_limits [PACKETS];
   logic [31:0] case_sizes   [4];
 
   int north_size  = 0;
@@ -255,6 +259,7 @@ module gme_tb;
     $readmemh({folder, "north.hex"}, north_words);
     if (param_size > 0) begin
       $readmemh({folder, "params.hex"}, param_words);
+      $readmemh({folder, "err_frame.hex"}, error_limits);
     end
     if (label_size > 0) begin
       $readmemh({folder, "labels.hex"}, label_words);
@@ -266,11 +271,13 @@ module gme_tb;
              name, north_size, param_size, label_size, status_size);
   endtask
 
-  // Index after the last vector beat of the case's first frame
-  function automatic int first_frame_end();
+  // Index after the last vector beat of a frame of the case, counted from 0
+  function automatic int frame_end(input int frame);
     int beats;
+    int ended;
 
     beats = 0;
+    ended = 0;
     for (int i = 0; i < north_size; i++) begin
       if (north_words[i][65:64] == KIND_FIRST) begin
         beats = 1;
@@ -278,7 +285,21 @@ module gme_tb;
         beats++;
       end
       if (beats == FRAME_BEATS) begin
-        return i + 1;
+        if (ended == frame) begin
+          return i + 1;
+        end
+        beats = 0;
+        ended++;
+      end
+    end
+    return north_size;
+  endfunction
+
+  // Index of the first north word of a kind from index first on
+  function automatic int next_of_kind(input int first, input logic [1:0] kind);
+    for (int i = first; i < north_size; i++) begin
+      if (north_words[i][65:64] == kind) begin
+        return i;
       end
     end
     return north_size;
@@ -352,6 +373,8 @@ module gme_tb;
   int     frames_sent      = 0;
   int     abandoned_frames = 0;
   int     stray_beats      = 0;
+  longint abandon_edges    [$];
+  longint stray_edges      [$];
   int     dropped_writes   = 0;
   int     core_resets      = 0;
   real    reset_fall_ns    = 0.0;
@@ -382,10 +405,17 @@ module gme_tb;
     stray_beats      = 0;
     dropped_writes   = 0;
     in_packet        = 1'b0;
+    abandon_edges.delete();
+    stray_edges.delete();
     packet_beat      = 0;
     last_beat_cycle.delete();
     last_beat_stalls.delete();
   end
+
+  function automatic void count_stray();
+    stray_beats = (stray_beats < COUNTER_MAX) ? stray_beats + 1 : COUNTER_MAX;
+    stray_edges.push_back(cycle + 1);
+  endfunction
 
   // Called half a cycle before the rising edge that takes the beat, which
   // is where cycle + 1 and the times below point
@@ -393,7 +423,8 @@ module gme_tb;
     case (kind)
       KIND_FIRST: begin
         if (frame_open) begin
-          abandoned_frames++;
+          abandoned_frames = (abandoned_frames < COUNTER_MAX) ? abandoned_frames + 1 : COUNTER_MAX;
+          abandon_edges.push_back(cycle + 1);
         end
         frame_open  = 1'b1;
         frame_beats = 1;
@@ -402,7 +433,7 @@ module gme_tb;
         if (frame_open) begin
           frame_beats++;
         end else begin
-          stray_beats++;
+          count_stray();
         end
       end
       KIND_CONFIG: begin
@@ -411,7 +442,7 @@ module gme_tb;
         end
       end
       default: begin
-        stray_beats++;
+        count_stray();
       end
     endcase
 
@@ -512,12 +543,15 @@ module gme_tb;
   // South ready
   // --------------------------------------------------------------------------
 
-  int south_mode = SOUTH_READY;
+  int     south_mode = SOUTH_READY;
+  longint ready_edge = 0;
 
+  // s_ready for the next rising edge; SOUTH_FROM raises it from ready_edge on
   function automatic logic next_ready();
     case (south_mode)
       SOUTH_RANDOM: return $urandom_range(99) < 60;
       SOUTH_HOLD:   return 1'b0;
+      SOUTH_FROM:   return cycle + 1 >= ready_edge;
       default:      return 1'b1;
     endcase
   endfunction
@@ -532,12 +566,66 @@ module gme_tb;
   logic        held_last  = 1'b0;
   int          held_reset = 0;
 
+  // Rising edge that loaded the parameter header now presented, and the
+  // ERR_FRAME bits of the last header taken
+  longint      header_edge       = 0;
+  longint      last_header_edge  = 0;
+  logic [31:0] last_header_error = '0;
+
+  // Errors whose beats were taken before a rising edge, as the ports show them
+  function automatic int counted_before(ref longint edges [$], input longint limit);
+    int count;
+
+    count = 0;
+    foreach (edges[i]) begin
+      count += edges[i] < limit;
+    end
+    return (count < COUNTER_MAX) ? count : COUNTER_MAX;
+  endfunction
+
+  // An error is counted at the earliest at the edge after the one that
+  // takes its beat, and a header holds what was counted before the edge
+  // that loads it. So its ERR_FRAME is at least the model's value at the
+  // frame's last beat, and at most both the model's limit for the header
+  // and the errors of beats taken two or more edges before that edge.
+  function automatic void check_header_errors(input int packet, input logic [31:0] found);
+    logic [31:0] least;
+    logic [31:0] most;
+    logic [31:0] ports;
+
+    least = param_words[packet * PARAM_BEATS][55:24];
+    ports = {16'(counted_before(stray_edges, header_edge - 1)),
+             16'(counted_before(abandon_edges, header_edge - 1))};
+    most  = error_limits[packet];
+    for (int half = 0; half < 32; half += 16) begin
+      if (ports[half +: 16] < most[half +: 16]) begin
+        most[half +: 16] = ports[half +: 16];
+      end
+    end
+    if (found[31:16] < least[31:16] || found[31:16] > most[31:16] ||
+        found[15:0] < least[15:0] || found[15:0] > most[15:0]) begin
+      fail($sformatf("parameter packet %0d: ERR_FRAME %08h in its header loaded at edge %0d, expected %08h to %08h",
+                     packet, found, header_edge, least, most));
+    end else if (least != most) begin
+      $display("parameter packet %0d: ERR_FRAME %08h in its header, %08h to %08h by timing",
+               packet, found, least, most);
+    end
+    last_header_edge  = header_edge;
+    last_header_error = found;
+  endfunction
+
   function automatic void take_param_beat();
     if (packet_beat == 0 && params_owed == 0) begin
       fail("parameter packet with no completed frame waiting for it");
     end
     if (param_index >= param_size) begin
       fail($sformatf("parameter beat %0d is beyond the %0d expected", param_index, param_size));
+    end else if (packet_beat == 0) begin
+      if ({s_data[63:56], s_data[23:0]} !== {param_words[param_index][63:56], param_words[param_index][23:0]}) begin
+        fail($sformatf("parameter header %0d: got %016h, expected %016h outside bits 55:24",
+                       param_index / PARAM_BEATS, s_data, param_words[param_index]));
+      end
+      check_header_errors(param_index / PARAM_BEATS, s_data[55:24]);
     end else if (s_data !== param_words[param_index]) begin
       fail($sformatf("parameter beat %0d (packet %0d beat %0d): got %016h, expected %016h",
                      param_index, param_index / PARAM_BEATS, packet_beat, s_data, param_words[param_index]));
@@ -622,6 +710,12 @@ module gme_tb;
     end
     if (bist_mode && (n_ready || s_valid)) begin
       fail($sformatf("n_ready %b, s_valid %b in BIST mode", n_ready, s_valid));
+    end
+
+    // A header not held from the last falling edge was loaded at the rising
+    // edge just before this one
+    if (rst_n && s_valid && s_kind == KIND_PARAMS && !in_packet && !(held && held_reset == core_resets)) begin
+      header_edge = cycle;
     end
 
     // A beat offered and not taken stays as it was
@@ -890,6 +984,105 @@ module gme_tb;
   task automatic run_frame_errors();
     limit_cycles = 120000;
     run_case("frame_errors");
+  endtask
+
+  // ERR_FRAME in parameter headers. Frame 0 follows abandoned frames and
+  // stray beats. Frame 1's header waits behind a reply held by s_ready low
+  // and loads at the edge that takes the reply, which is the one after the
+  // edge that takes a stray beat, so the beat is counted at the header's
+  // loading edge. Frame 2's header is held by s_ready low while stray beats
+  // are counted. The stray half then saturates before frames 3 and 4.
+  task automatic run_err_header();
+    int          reply_read;
+    int          held_read;
+    int          waited;
+    logic [31:0] status;
+    logic        error;
+    longint      stray_edge;
+
+    limit_cycles = 150000;
+    load_case("err_header");
+    param_index  = 0;
+    label_index  = 0;
+    status_index = 0;
+    reset_both();
+
+    // Frame 0 and its header against a read of the register
+    send_north(0, frame_end(0) + 1, 1'b0);
+    wait (frames_sent >= 1);
+    tp_read_check(REG_ERR_FRAME, last_header_error);
+
+    // Frame 1, then its header behind the reply to a read of ID
+    reply_read = frame_end(1);
+    send_north(frame_end(0) + 1, reply_read, 1'b0);
+    wait (label_index >= LABEL_BEATS);
+    south_mode = SOUTH_HOLD;
+    send_north(reply_read, reply_read + 1, 1'b0);
+    waited = 0;
+    do begin
+      tp_access(1'b0, REG_STATUS, 32'h0, status, error);
+      waited++;
+    end while (!status[STATUS_PARAMS] && waited < 1000);
+    if (!status[STATUS_PARAMS] || !s_valid || s_kind != KIND_STATUS) begin
+      fail($sformatf("frame 1's parameters are not waiting behind a held reply (STATUS %08h, s_valid %b, s_kind %0d)",
+                     status, s_valid, s_kind));
+    end
+
+    // n_ready seen high here holds for the next rising edge, which takes
+    // the stray beat, and s_ready rises for the edge after it
+    @(negedge clk);
+    while (!n_ready) begin
+      @(negedge clk);
+    end
+    ready_edge = cycle + 2;
+    south_mode = SOUTH_FROM;
+    n_valid    = 1'b1;
+    n_kind     = north_words[reply_read + 1][65:64];
+    n_data     = north_words[reply_read + 1][63:0];
+    stray_edge = cycle + 1;
+    note_north_beat(n_kind, n_data);
+    north_sent++;
+    @(negedge clk);
+    n_valid = 1'b0;
+    wait (frames_sent >= 2);
+    $display("frame 1: stray beat taken at edge %0d, header loaded at edge %0d", stray_edge, last_header_edge);
+    if (last_header_edge != stray_edge + 1) begin
+      fail($sformatf("frame 1's header loaded at edge %0d, and the stray beat was taken at edge %0d",
+                     last_header_edge, stray_edge));
+    end
+    south_mode = SOUTH_READY;
+
+    // Frame 2's header held while stray beats are counted, then read
+    held_read = next_of_kind(frame_end(2), KIND_CONFIG);
+    send_north(reply_read + 2, frame_end(2), 1'b0);
+    wait (label_index >= 2 * LABEL_BEATS);
+    south_mode = SOUTH_HOLD;
+    wait (s_valid && s_kind == KIND_PARAMS);
+    send_north(frame_end(2), held_read + 1, 1'b0);
+    repeat (20) @(negedge clk);
+    tp_read_check(REG_ERR_FRAME, {stray_beats[15:0], abandoned_frames[15:0]});
+    $display("frame 2: header %08h held since edge %0d, ERR_FRAME %08h at edge %0d",
+             s_data[55:24], header_edge, {stray_beats[15:0], abandoned_frames[15:0]}, cycle);
+    if (!s_valid || s_kind != KIND_PARAMS || in_packet) begin
+      fail("frame 2's header is no longer presented while s_ready is low");
+    end
+    if (s_data[55:24] == {stray_beats[15:0], abandoned_frames[15:0]}) begin
+      fail($sformatf("frame 2's header, held since edge %0d, shows ERR_FRAME %08h counted after it",
+                     header_edge, s_data[55:24]));
+    end
+    south_mode = SOUTH_READY;
+
+    // Stray half saturated
+    send_north(held_read + 1, north_size, 1'b0);
+    wait_outputs();
+    check_counters();
+  endtask
+
+  // Both halves saturated at the ports, about 34 million cycles, so this
+  // run is kept out of the sign-off list
+  task automatic run_err_saturation();
+    limit_cycles = 40000000;
+    run_case("err_saturation");
   endtask
 
   // Reset values, test-port access beside the stream, then every register
@@ -1315,7 +1508,7 @@ module gme_tb;
 
     // Core reset during a frame's input
     fork
-      send_north(0, first_frame_end(), 1'b0);
+      send_north(0, frame_end(0), 1'b0);
       begin
         wait (north_sent >= 2000);
         @(negedge clk);
@@ -1332,7 +1525,7 @@ module gme_tb;
     @(negedge tp_clk);
     rst_n = 1'b1;
     fork
-      send_north(0, first_frame_end(), 1'b1);
+      send_north(0, frame_end(0), 1'b1);
       read_after_core_reset();
     join
     repeat (3000) @(negedge clk);
@@ -1488,17 +1681,19 @@ module gme_tb;
     void'($urandom(seed));
     $display("test %s, seed %0d, clk %0.3f ns", test_name, seed, period_ns);
     case (test_name)
-      "smoke":        run_smoke();
-      "workload":     run_workload();
-      "virus":        run_virus();
-      "config":       run_config();
-      "stalls":       run_stalls();
-      "hist_word":    run_hist_word();
-      "resets":       run_resets();
-      "frame_errors": run_frame_errors();
-      "bist":         run_bist_case(18'd0);
-      "bist_fault":   run_bist_fault();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "smoke":          run_smoke();
+      "workload":       run_workload();
+      "virus":          run_virus();
+      "config":         run_config();
+      "stalls":         run_stalls();
+      "hist_word":      run_hist_word();
+      "resets":         run_resets();
+      "frame_errors":   run_frame_errors();
+      "err_header":     run_err_header();
+      "err_saturation": run_err_saturation();
+      "bist":           run_bist_case(18'd0);
+      "bist_fault":     run_bist_fault();
+      default:          fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
