@@ -166,6 +166,9 @@ the bench that ``make bench`` builds, from the project root:
 
    build/signoff/bench/bench/obj/bench +test=err_saturation +period_ns=7.692
 
+It passed on the RTL with the header change, 33.9 million cycles in 234 s
+of Verilator on one thread.
+
 In every run a monitor holds the test port to its handshake. It fails when
 ``tp_ack`` rises without a request or falls while the request is high, and
 when ``tp_rdata`` or ``tp_err`` changes at any ``tp_clk`` edge but the one
@@ -174,3 +177,52 @@ that raises ``tp_ack``, apart from the test-port reset.
 Every run that sends a frame's parameters with ``s_ready`` never low prints
 ``FIGURE frame_latency_cycles N``, counted from the edge that accepts the
 frame's last vector beat to the edge that accepts the last parameter beat.
+
+5 Header checks on release 1.1
+==============================
+
+Release 1.1 (commit 52f2fac) has the same RTL as commit ea22a12, which
+specifies the header's ``ERR_FRAME`` bits, and sends zeros in bits 55:24. A scratch work tree at 52f2fac took
+``tb/``, ``model/``, ``tests/cases/`` and ``design.json`` of commit
+5f6e299, with the bench list cut to test=frame_errors and test=err_header,
+and ran the following command, in which both runs failed.
+
+.. code-block:: sh
+
+   signoff run signoff/gme.toml --only bench
+
+The first error stops a Verilator run, so each run, and test=err_saturation,
+was repeated with the built bench and ``+verilator+error+limit+100``. The
+failing lines are given in the following table, shortened.
+
+=============  =============================================================
+Check          Line on release 1.1
+=============  =============================================================
+frame_errors   ``parameter packet 0: ERR_FRAME 00000000 in its header loaded
+               at edge 25717, expected 00020001 to 00080001``
+Errors ahead   ``parameter packet 0: ERR_FRAME 00000000 in its header loaded
+               at edge 8337, expected 00030002 to 00030002``
+Later read     ``test port: read of 0b gave 00030002, expected 00000000``
+Loading edge   ``parameter packet 1: ERR_FRAME 00000000 in its header loaded
+               at edge 15204, expected 00030002 to 00030002``, with the stray
+               beat taken at edge 15203
+Next header    ``parameter packet 2: ERR_FRAME 00000000 in its header loaded
+               at edge 21966, expected 00040002 to 00040002``
+Stray half     ``parameter packet 3: ... expected ffff0002 to ffff0002``, and
+               the same for packet 4
+Both halves    ``parameter packet 0: ERR_FRAME 00000000 in its header loaded
+               at edge 33889404, expected ffffffff to ffffffff``, and the
+               same for packet 1 (test=err_saturation)
+=============  =============================================================
+
+The checks that the stray beat is not in frame 1's header and that a held
+header does not change cannot fail where the bits never move. They were seen
+failing on two faulty copies of the changed RTL in the same scratch work
+tree, which were not kept. In the first, the header took the counters'
+next values, so that the beat counted at its loading edge was in it. In the
+second, the output register reloaded the header's bits 55:24 from
+``ERR_FRAME`` while ``s_ready`` held it. Their lines read::
+
+   parameter packet 1: ERR_FRAME 00040002 in its header loaded at edge 15204, expected 00030002 to 00030002
+   south beat changed while s_ready was low: 1 0000050002110002 0 0, was 0000040002110002 0 0
+   frame 2's header, held since edge 21966, shows ERR_FRAME 00090002 counted after it
