@@ -226,3 +226,34 @@ second, the output register reloaded the header's bits 55:24 from
    parameter packet 1: ERR_FRAME 00040002 in its header loaded at edge 15204, expected 00030002 to 00030002
    south beat changed while s_ready was low: 1 0000050002110002 0 0, was 0000040002110002 0 0
    frame 2's header, held since edge 21966, shows ERR_FRAME 00090002 counted after it
+
+6 Bench, coverage and mutants with the header change
+====================================================
+
+The sign-off command's bench, coverage and mutant checks ran on the bench
+of commit 667511a and the RTL with the header change, four cores each, as
+follows.
+
+.. code-block:: sh
+
+   signoff run signoff/gme.toml --only lock,design,bench,coverage -j 4 --out build/signoff/bench
+   signoff run signoff/gme.toml --only mutants -j 4 --out build/signoff/mutants
+
+Their figures are given in the following table.
+
+==============================  ==========================  ==============
+Figure                          Result                      Bar
+==============================  ==========================  ==============
+Bench runs                      12 of 12 pass, 47 s         all pass
+RTL simulation, all runs        5.7 s                       under 40 s
+Lines covered                   99.59% (1,465 of 1,471)     90%
+Branches covered                98.02% (692 of 706)         90%
+Mutants, all modules            30 of 30 (1 set aside)      26 of 30
+Mutants, control logic          18 of 20                    14 of 20
+==============================  ==========================  ==============
+
+The two control survivors are numbers 91 and 108, the same as before the
+change, and the record of the mutant runs gives their causes. No mutant of
+the default draw lies in the header's ``ERR_FRAME`` path. test=err_header
+adds 0.76 s to the runs, and its frame latency of 2,682 cycles, from frames
+of one pass, is now the bench's least latency figure.
