@@ -12,7 +12,7 @@ VIEWS_DIR = $(PROJECT_DIR)/build/views
 # Threads of each tool run, kept low so that a sign-off run fits beside it.
 CHECK_THREADS = 6
 
-.PHONY: routed-netlist equivalence check-route views reset-x netlist-bist fill-timing density
+.PHONY: routed-netlist equivalence check-route views reset-x netlist-bist bench-long fill-timing density
 
 # -----------------------------------------------------------------------------
 # Kit views
@@ -226,6 +226,27 @@ reset-x: synth routed-netlist
 	  status=$$?; echo "$$netlist: $$(tail -n 1 $$log)"; \
 	  [ $$status -eq 0 ] && tail -n 1 $$log | grep -qx "RESET X PASS" || { head -n 20 $$log; exit 1; }; \
 	done
+
+# The bench's run that saturates both halves of ERR_FRAME at the ports takes
+# about 34 million cycles (24 minutes), too long for sign-off's bench list
+# and for CI, so it runs here on the RTL, with the sources in design.json's
+# order, and beside the sign-off run in make signoff.
+LONG_BENCH_RUNS = err_saturation
+DESIGN_FILES    = $(shell cd $(PROJECT_DIR) && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+define long_bench_check
+mkdir -p $(SIM_DIR); \
+for test in $(LONG_BENCH_RUNS); do \
+  log=$(SIM_DIR)/$$test.log; \
+  (cd $(PROJECT_DIR) && $(SIMULATOR) sim --top gme_tb -nospecify --threads 4 --seed 1 \
+    $(SIM_MODELS) $(DESIGN_FILES) tb/gme_tb.sv +test=$$test) > $$log 2>&1; \
+  status=$$?; echo "$$test: $$(tail -n 1 $$log)"; \
+  [ $$status -eq 0 ] && tail -n 1 $$log | grep -qx "BENCH PASS" || exit 1; \
+done
+endef
+
+bench-long:
+	$(long_bench_check)
 
 # Memory BIST of the bench on the final netlist, all 18 macros. The label
 # macro's model takes a stuck bit through BIST_PLUSARGS, to see it fail.
