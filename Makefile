@@ -95,14 +95,17 @@ ci: $(CI_STEPS)
 # checked on the routed layout with its extracted wires.
 SIGNOFF_FLAGS ?=
 
-# The density deck takes about as long as the sign-off run, so it runs beside
-# it, and either failing fails the target.
+# The density deck and the long bench run take less than the sign-off run,
+# so they run beside it, and any of them failing fails the target.
 signoff: synth eco views $(LAYOUT_CHECKS)
 	mkdir -p $(CHECK_DIR)
 	($(density_check)) > $(CHECK_DIR)/density.make.log 2>&1 & density=$$!; \
+	($(long_bench_check)) > $(CHECK_DIR)/bench_long.make.log 2>&1 & long=$$!; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
 	wait $$density || { tail -n 20 $(CHECK_DIR)/density.make.log; status=1; }; \
+	wait $$long || { tail -n 20 $(CHECK_DIR)/bench_long.make.log; status=1; }; \
 	grep -E "^(DENSITY|FAIL|PENDING)" $(CHECK_DIR)/density.make.log; \
+	tail -n 1 $(CHECK_DIR)/bench_long.make.log; \
 	exit $$status
 
 clean:
