@@ -1,13 +1,52 @@
 .. ===========================================================================
-.. release.rst   Release 1.1 of gme
+.. release.rst   Releases of gme
 .. ===========================================================================
 
-==========================
-Ischitella-GME release 1.1
-==========================
+==============================
+Ischitella-GME releases
+==============================
 
-1 Release
-=========
+1 Release 1.2
+=============
+
+Release 1.2 of gme is commit a66cbb4. It changes the function: the header
+beat of every parameter packet carries ``ERR_FRAME`` in bits 55:24
+(interface document, Parameter packet; specification, Frame errors in the
+parameter packet). The change was made as a functional ECO on the routed and
+filled database of release 1.1, which ``make release-1.1`` rebuilds from its
+own commit and checks against the release's netlist and DEF checksums. The
+ECO stage (``eco/header_counters.tcl``) adds 43 cells in free sites beside
+the output register, removes only the fill cells that they displace, routes
+the nets that it touched and draws the metal fill again
+(runs/eco_header.rst). The changed RTL was synthesized only as the
+reference of equivalence.
+
+The following table states what was frozen and what was rerun.
+
+==================================  ==========================================
+Item                                In release 1.2
+==================================  ==========================================
+Placement, pins, pin order,         frozen, judged by sign-off's frozen check
+outline, clock tree                 against release 1.1's DEF: 0 changes
+Scan chains                         unchanged, the scan pins of all 22,546
+                                    flip-flops as in release 1.1
+Netlist                             43 cells added, 0 removed, resized or
+                                    moved; 514 nets rerouted
+Equivalence, RTL check              rerun against the changed RTL's synthesis
+                                    and the changed RTL: both pass
+Timing, IR drop, DRC, LVS, density  rerun on the variant
+Bench, coverage, mutants, gatesim   rerun with the new header checks
+Extra DRC rules                     not rerun (runs/eco_header.rst)
+==================================  ==========================================
+
+Run eco-record, the whole sign-off run on the variant with ``--record``,
+passed every check but the four function checks, which ran the bench of
+release 1.1. With the new bench, run eco-function passed all six function
+checks. The release run of commit a66cbb4 from a clean clone,
+release-1.2, is given in runs/release_1_2.rst once it has ended.
+
+2 Release 1.1
+=============
 
 Release 1.1 of gme is commit 52f2fac, and the design is signed off. It is
 layout lay5 of release 1.0 with metal fill on Metal2 to TopMetal1
@@ -24,7 +63,7 @@ release run, lay5-release, ended with SIGNOFF FAIL in drc only, because a
 memory guard of the same session stopped the kit's wells deck with SIGTERM.
 No marker was found, and the run was repeated as release-1.0.
 
-2 Deliverables
+3 Deliverables
 ==============
 
 Every deliverable is built from committed files. None of the built files is
@@ -48,14 +87,17 @@ Integration notes                      ``doc/integration.rst``              comm
 Sign-off record                        ``runs/signoff.csv``                 ``signoff run --record``
 =====================================  ===================================  ==========================
 
-``make signoff`` builds the layout to GDS, the views, the project's checks
-(floorplan, chains, route, equivalence, reset, netlist BIST, scan shift,
-clock tree, the fill's timing bound and the kit's density deck) and the
-whole sign-off run. ``make views`` and the checks take
-the layout of ``RUN``, which is ``lanes_4`` by default.
+``make signoff`` rebuilds release 1.1, runs the ECO stage, and builds the
+views, the project's checks (chains, route, equivalence, reset, netlist
+BIST, scan shift, clock tree, the fill's timing bound, the kit's density
+deck and the long bench run) and the whole sign-off run of release 1.2.
+``make views`` and the checks take the variant ``VARIANT`` (``eco``) of the
+layout of ``RUN``, which is ``lanes_4`` by default. Release 1.1 itself is
+rebuilt by ``make release-1.1`` in ``build/release_1_1``, and signed off
+by running ``make signoff`` in a clean checkout of commit 52f2fac.
 
-3 Status
-========
+4 Status of release 1.1
+=======================
 
 The closed items, each with its figure and run, are given in the following
 table.

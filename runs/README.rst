@@ -48,4 +48,13 @@ e5                  3d56b6c  GDS          +0.191 so  ---      +0.079    100     
 release-1.0         9c6bddf  release      +0.188 so  0        +0.080    241       0      4.412       release_1_0
 fill1 sign-off      ac20e3b  sign-off     +0.188 so  0        +0.080    241       0      4.412       metal_fill
 release-1.1         52f2fac  release      +0.188 so  0        +0.080    241       0      4.412       release_1_1
+eco-1               uncomm.  ECO, equiv   ---        ---      ---       ---       0      ---         eco_header
+eco                 e4d5d05  ECO to GDS   +0.250 new ---      +0.301    ---       0      4.412       eco_header
+eco-record          e4d5d05  sign-off     +0.188 so  0        +0.080    ---       0      4.412       eco_header
+eco-function        4e3a18e  function     ---        ---      ---       ---       ---    ---         eco_header
 ==================  =======  ===========  =========  =======  ========  ========  =====  ==========  ================
+
+In the eco row, the slacks are those of the ECO's new paths (make
+fill-timing without the fill), and the overflow column does not apply,
+since the stage routes only its own nets incrementally. eco-1 was the first
+decode, whose netlist the equivalence check left INCONCLUSIVE.
