@@ -42,8 +42,9 @@ Extra DRC rules                     not rerun (runs/eco_header.rst)
 Run eco-record, the whole sign-off run on the variant with ``--record``,
 passed every check but the four function checks, which ran the bench of
 release 1.1. With the new bench, run eco-function passed all six function
-checks. The release run of commit a66cbb4 from a clean clone,
-release-1.2, is given in runs/release_1_2.rst once it has ended.
+checks. The release run of commit a66cbb4 from a clean clone, release-1.2,
+gave SIGNOFF PASS with 31 checks passed, ``frozen`` and ``record`` among
+them (runs/release_1_2.rst), and the design is signed off.
 
 2 Release 1.1
 =============

@@ -52,6 +52,7 @@ eco-1               uncomm.  ECO, equiv   ---        ---      ---       ---     
 eco                 e4d5d05  ECO to GDS   +0.250 new ---      +0.301    ---       0      4.412       eco_header
 eco-record          e4d5d05  sign-off     +0.188 so  0        +0.080    ---       0      4.412       eco_header
 eco-function        4e3a18e  function     ---        ---      ---       ---       ---    ---         eco_header
+release-1.2         a66cbb4  release      +0.188 so  0        +0.080    ---       0      4.412       release_1_2
 ==================  =======  ===========  =========  =======  ========  ========  =====  ==========  ================
 
 In the eco row, the slacks are those of the ECO's new paths (make

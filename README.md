@@ -19,9 +19,11 @@ filled database of release 1.1 (`eco/header_counters.tcl`,
 variant, eco-record, passed every layout and logic check, `frozen` against
 release 1.1 and both equivalence checks against the changed RTL among them,
 and eco-function passed bench, coverage, mutants and gatesim with the new
-header checks. The release run of a66cbb4 from a clean clone (`make signoff
-SIGNOFF_FLAGS="--release -j 12"`) is recorded in `runs/release_1_2.rst` once
-it has ended.
+header checks. A clean clone of a66cbb4 ran `make signoff
+SIGNOFF_FLAGS="--release -j 12"`, which rebuilt release 1.1, ran the ECO
+and the project's checks and gave SIGNOFF PASS in the release run
+release-1.2, 31 checks passed (`runs/release_1_2.rst`). The design is signed
+off.
 
 Release 1.1 is commit 52f2fac, signed off in the release run release-1.1
 (`runs/release_1_1.rst`). `make release-1.1` rebuilds it from that commit
@@ -109,13 +111,15 @@ make ci
 ```
 
 runs the sign-off command's lock, design and bench checks and its mutants,
-the flow at full size through routing to GDS, the sign-off command's early
-check on the placed design, the floorplan check, and the project's checks
-of the routed layout and its netlists. From a clean clone of 53c6193 with
-an empty HOME it passed all 13 steps in 22 minutes, beside another KLayout
-run, and its layout was the same, file for file, as release 1.1's
-(`6_final.v` and `6_final.def`). `make signoff` rebuilds every result from
-a clean checkout, including the views, and runs the project's checks, the
-kit's density deck and the whole sign-off. It ran from a clean checkout of
-52f2fac as one command, in 85 minutes, and gave the release run
-release-1.1.
+rebuilds release 1.1 from its commit and matches its checksums, runs the ECO
+stage, the sign-off command's frozen check on the result, and the project's
+checks of the routed layout and its netlists (chains, route, equivalence,
+reset, netlist BIST, scan shift, clock tree and fill timing). From a clean
+clone of d697827 with an empty HOME it passed all 13 steps in 38 minutes,
+beside the release run release-1.2, and its ECO layout was the same, file
+for file, as release 1.2's. The long bench run `make bench-long` (24
+minutes) is left out of CI and runs in `make signoff`. `make signoff`
+rebuilds every result from a clean checkout, including the views, and runs
+the project's checks, the kit's density deck, the long bench run and the
+whole sign-off. It ran from a clean checkout of a66cbb4 as one command, in
+about 85 minutes, and gave the release run release-1.2.
