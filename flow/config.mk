@@ -105,6 +105,9 @@ export CAPTURE_REGISTERS_TCL = $(PROJECT_DIR)/flow/capture_registers.tcl
 export SCAN_CHAINS_TCL       = $(PROJECT_DIR)/flow/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/placement.tcl
 
+# Spare-cell clusters for metal-only changes, fixed after global placement
+export SPARE_CELLS_TCL       = $(PROJECT_DIR)/flow/spare_cells.tcl
+
 # The cells' own slew limit of 2.5 ns lets long wires hang on weak drivers,
 # so repair holds slew to 30% and load to 60% of the library's limits.
 export SLEW_MARGIN = 70

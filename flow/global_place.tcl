@@ -34,3 +34,13 @@ source $::env(CAPTURE_REGISTERS_TCL)
 if {[info exists ::env(SCAN_CHAINS_TCL)] && $::env(SCAN_CHAINS_TCL) ne ""} {
   source $::env(SCAN_CHAINS_TCL)
 }
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# The clusters go in once the units have their place and the chains are
+# stitched, so that no spare flip-flop joins a chain.
+if {[info exists ::env(SPARE_CELLS_TCL)] && $::env(SPARE_CELLS_TCL) ne ""} {
+  source $::env(SPARE_CELLS_TCL)
+}
