@@ -37,7 +37,9 @@ proc centre_of {box} {
        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Buffers and inverters of the tree, ahead of any clock gate
+# Buffers and inverters of the tree, ahead of any clock gate. Only those of
+# drive 4 and up serve as taps: a buf_2 that took a macro's branch on top of
+# its own load delayed the registers below it by 0.28 ns at the slow corner.
 set taps {}
 set queue [list $clock_net]
 while {[llength $queue]} {
@@ -48,9 +50,10 @@ while {[llength $queue]} {
     if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
     set output [output_of $inst]
     if {$output eq "" || [$output getNet] eq "NULL"} continue
+    lappend queue [$output getNet]
+    if {[regexp {_[12]$} [[$inst getMaster] getName]]} continue
     set arrival [get_property [sta::db_to_sta_pin $output] arrival_max_rise]
     lappend taps [list $inst [$output getNet] $arrival {*}[centre_of [$inst getBBox]]]
-    lappend queue [$output getNet]
   }
 }
 
