@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -26,6 +27,59 @@ CLOCK_PIN_TOLERANCE_UM = 5.0
 ROUTING_LAYERS = ("Metal2", "TopMetal1")
 CHIP_LAYERS = ("TopMetal2",)
 
+# Spare cells
+SPARE_PREFIX = "spare_"
+SPARE_NAME = re.compile(r"^(spare_([gc])\d+)_(\w+)_(\d+)$")
+SPARE_CLUSTERS = {
+    "general": {
+        "sg13g2_dfrbp_1": 2,
+        "sg13g2_mux2_1": 1,
+        "sg13g2_a21oi_1": 1,
+        "sg13g2_o21ai_1": 1,
+        "sg13g2_nand3_1": 1,
+        "sg13g2_nor3_1": 1,
+        "sg13g2_nand2_1": 2,
+        "sg13g2_nor2_1": 2,
+        "sg13g2_buf_2": 2,
+        "sg13g2_inv_2": 2,
+    },
+    "control": {
+        "sg13g2_a21o_1": 8,
+        "sg13g2_mux2_1": 2,
+        "sg13g2_nand3b_1": 1,
+        "sg13g2_nor4_1": 1,
+        "sg13g2_nand2b_1": 1,
+        "sg13g2_nor3_1": 1,
+        "sg13g2_nor2_1": 1,
+        "sg13g2_buf_2": 1,
+    },
+}
+CONTROL_CLUSTERS = 12
+TIE_CELL = "sg13g2_tielo"
+TIE_PIN = "L_LO"
+TIE_FANOUT = 8
+SPARE_REACH_UM = 100.0
+SPARE_CLEAR_UM = 45.0
+SAMPLE_STEP_UM = 10.0
+OUTPUT_REGISTER = "u_output.s_data"
+OUTPUT_NEED_UM = 200.0
+OUTPUT_NEED = {
+    "sg13g2_a21o_1": 32,
+    "sg13g2_buf_2": 4,
+    "sg13g2_nor3_1": 1,
+    "sg13g2_mux2_1": 2,
+    "sg13g2_nand3b_1": 1,
+    "sg13g2_nor4_1": 1,
+    "sg13g2_nand2b_1": 1,
+    "sg13g2_nor2_1": 1,
+}
+SMALL_NEED = {
+    "sg13g2_dfrbp_1": 2,
+    "sg13g2_nand2_1": 2,
+    "sg13g2_nor2_1": 1,
+    "sg13g2_inv_2": 1,
+}
+
 
 # -----------------------------------------------------------------------------
 # Readers
@@ -43,6 +97,37 @@ def lef_sizes(paths):
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def lef_pins(paths):
+    """Signal pins of each cell and their direction."""
+    pins = {}
+    for path in paths:
+        macro = pin = direction = use = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                    pins[macro] = {}
+                elif macro and len(words) >= 2 and words[0] == "PIN":
+                    pin, direction, use = words[1], None, "SIGNAL"
+                elif pin and len(words) >= 2 and words[0] == "DIRECTION":
+                    direction = words[1]
+                elif pin and len(words) >= 2 and words[0] == "USE":
+                    use = words[1]
+                elif pin and words == ["END", pin]:
+                    if use in ("SIGNAL", "CLOCK"):
+                        pins[macro][pin] = direction
+                    pin = None
+    return pins
+
+
+def library_files():
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
+    sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
+    return ([os.path.join(platform, "sg13g2_stdcell.lef")]
+            + [os.path.join(sram, macro + ".lef") for macro in MACROS])
 
 
 def make_variables(path):
@@ -94,6 +179,7 @@ def read_def(path):
         layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
         place = re.search(r"\+\s+(PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         use = re.search(r"\+\s+USE\s+(\S+)", entry)
+        direction = re.search(r"\+\s+DIRECTION\s+(\S+)", entry)
         if not name:
             continue
         pins.append({
@@ -102,6 +188,7 @@ def read_def(path):
             "x": int(place.group(2)) / design["units"] if place else None,
             "y": int(place.group(3)) / design["units"] if place else None,
             "use": use.group(1) if use else "SIGNAL",
+            "direction": direction.group(1) if direction else None,
         })
     design["pins"] = pins
 
@@ -148,6 +235,15 @@ def inside(inner, outer, slack=0.01):
             and inner[2] <= outer[2] + slack and inner[3] <= outer[3] + slack)
 
 
+def box_distance(x, y, box):
+    return math.hypot(max(box[0] - x, 0.0, x - box[2]), max(box[1] - y, 0.0, y - box[3]))
+
+
+def cell_box(item, sizes):
+    width, height = oriented_size(sizes[item["master"]], item["orient"])
+    return [item["x"], item["y"], item["x"] + width, item["y"] + height]
+
+
 # -----------------------------------------------------------------------------
 # Scan chains
 # -----------------------------------------------------------------------------
@@ -157,9 +253,12 @@ OUTPUT_PINS = ("Q", "X", "Y")
 FIRST_STAGE = re.compile(r"_sync\.stage_q")
 
 
-def scan_chains(design, scan_flops):
+def scan_chains(design, scan_flops, plain_flops=()):
     """Chains from the scan_in ports, through buffers and delay cells, or
-    None when no scan input is fed by another flip-flop or a port yet."""
+    None when no scan input is fed by another flip-flop or a port yet.
+    Plain flip-flops are followed from their D pin, so that one spliced into
+    a chain shows up as a member."""
+    flops = set(scan_flops) | set(plain_flops)
     masters = {item["name"]: item["master"] for item in design["components"]}
     driver = {}
     pin_net = {}
@@ -175,7 +274,7 @@ def scan_chains(design, scan_flops):
         seen = 0
         while net in driver and seen < 1000:
             inst, pin = driver[net]
-            if inst == "PIN" or inst in scan_flops:
+            if inst == "PIN" or inst in flops:
                 return inst if inst != "PIN" else pin
             if not PASS_THROUGH.match(masters.get(inst, "")):
                 return None
@@ -183,7 +282,7 @@ def scan_chains(design, scan_flops):
             seen += 1
         return None
 
-    previous = {flop: source(pin_net.get((flop, "SCD"))) for flop in scan_flops}
+    previous = {flop: source(pin_net.get((flop, "SCD" if flop in scan_flops else "D"))) for flop in flops}
     if not any(value not in (None, flop) for flop, value in previous.items()):
         return None
     following = {}
@@ -199,14 +298,15 @@ def scan_chains(design, scan_flops):
         index = int(re.search(r"\d+", port).group())
         members = []
         node = following.get(port)
-        while node is not None and len(members) <= len(scan_flops):
+        while node is not None and len(members) <= len(flops):
             members.append(node)
             node = following.get(node)
         out_net = next((net for net, connections in design["nets"].items()
                         if ("PIN", f"scan_out[{index}]") in connections), None)
         chains[index] = {"members": members, "end": source(out_net) if out_net else None}
     return {"chains": chains, "forks": forks,
-            "unlinked": sorted(flop for flop, value in previous.items() if value in (None, flop))}
+            "unlinked": sorted(flop for flop, value in previous.items()
+                               if value in (None, flop) and flop in scan_flops)}
 
 
 def check_chains(check, found, scan_flops):
@@ -239,6 +339,303 @@ def check_chains(check, found, scan_flops):
 
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+def spare_cells(design, sizes, pins):
+    """Every spare cell with its cluster, box and connections, and whether it
+    is still unused: inputs on tie nets, outputs without load and, for a
+    flip-flop, the clock on a driven net."""
+    masters = {item["name"]: item["master"] for item in design["components"]}
+    ports = {pin["name"]: pin["direction"] for pin in design["pins"]}
+    pin_net = {}
+    drivers = {}
+    for net, members in design["nets"].items():
+        for inst, pin in members:
+            pin_net[(inst, pin)] = net
+            if (ports.get(pin) == "INPUT" if inst == "PIN"
+                    else pins.get(masters.get(inst), {}).get(pin) == "OUTPUT"):
+                drivers.setdefault(net, []).append((inst, pin))
+
+    ties = {}
+    for net, members in drivers.items():
+        for inst, pin in members:
+            if pin == TIE_PIN and masters.get(inst) == TIE_CELL and inst.startswith(SPARE_PREFIX):
+                match = SPARE_NAME.match(inst)
+                loads = [member for member in design["nets"][net] if member != (inst, pin)]
+                ties[net] = {"cluster": match.group(1) if match else inst, "loads": loads}
+
+    cells = []
+    for item in design["components"]:
+        if not item["name"].startswith(SPARE_PREFIX):
+            continue
+        name = item["name"]
+        match = SPARE_NAME.match(name)
+        cell = dict(item)
+        cell["cluster"] = match.group(1) if match else None
+        cell["kind"] = {"g": "general", "c": "control"}[match.group(2)] if match else None
+        cell["named"] = bool(match) and item["master"] == "sg13g2_" + match.group(3)
+        cell["box"] = cell_box(item, sizes) if item["x"] is not None and item["master"] in sizes else None
+        directions = pins.get(item["master"], {})
+        cell["inputs"] = [(pin, pin_net.get((name, pin))) for pin, direction in sorted(directions.items())
+                          if direction == "INPUT" and pin != "CLK"]
+        cell["outputs"] = []
+        for pin, direction in sorted(directions.items()):
+            if direction == "OUTPUT":
+                net = pin_net.get((name, pin))
+                loads = len(design["nets"][net]) - 1 if net else 0
+                cell["outputs"].append((pin, net, loads))
+        cell["clock"] = pin_net.get((name, "CLK")) if "CLK" in directions else None
+        cell["clock_sources"] = [f"port {pin}" if inst == "PIN" else masters.get(inst, inst)
+                                 for inst, pin in drivers.get(cell["clock"], [])]
+        cell["tied"] = all(net in ties for _, net in cell["inputs"])
+        cell["open"] = all(loads == 0 for _, _, loads in cell["outputs"])
+        cell["clocked"] = ("CLK" not in directions
+                           or (cell["clock"] is not None and cell["clock"] not in ties and bool(cell["clock_sources"])))
+        cell["unused"] = item["master"] != TIE_CELL and cell["tied"] and cell["open"] and cell["clocked"]
+        cells.append(cell)
+    return cells, ties
+
+
+def planned_cells(kind, pins):
+    planned = dict(SPARE_CLUSTERS[kind])
+    inputs = sum(count * sum(1 for pin, direction in pins[master].items() if direction == "INPUT" and pin != "CLK")
+                 for master, count in planned.items())
+    planned[TIE_CELL] = -(-inputs // TIE_FANOUT)
+    return planned
+
+
+def row_samples(design):
+    """Points every SAMPLE_STEP_UM along every third row."""
+    units = design["units"]
+    pieces = {}
+    for x, y, count_x, count_y, step_x, step_y in design["rows"]:
+        pieces.setdefault(y, []).append((x / units, (x + count_x * step_x) / units))
+    samples = []
+    for y in sorted(pieces)[1::3]:
+        for left, right in sorted(pieces[y]):
+            x = left + SAMPLE_STEP_UM / 2
+            while x < right:
+                samples.append((x, y / units))
+                x += SAMPLE_STEP_UM
+    return samples
+
+
+def kept_out(x, y, keep_outs):
+    return any(box[0] < x < box[2] and box[1] < y < box[3] for box in keep_outs)
+
+
+def cluster_box(group):
+    boxes = [cell["box"] for cell in group if cell["box"]]
+    if not boxes:
+        return None
+    return [min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes)]
+
+
+class ClusterIndex:
+    """Cluster boxes in buckets of 100 um by their centre."""
+
+    def __init__(self, boxes):
+        self.boxes = {name: box for name, box in boxes.items() if box}
+        self.buckets = {}
+        for name, box in self.boxes.items():
+            key = (int((box[0] + box[2]) / 200), int((box[1] + box[3]) / 200))
+            self.buckets.setdefault(key, []).append(name)
+
+    def near(self, x, y, steps=3):
+        bucket_x, bucket_y = int(x / 100), int(y / 100)
+        for step_x in range(-steps, steps + 1):
+            for step_y in range(-steps, steps + 1):
+                yield from self.buckets.get((bucket_x + step_x, bucket_y + step_y), ())
+
+    def distance(self, x, y):
+        """Distance to the nearest box."""
+        nearest = min((box_distance(x, y, self.boxes[name]) for name in self.near(x, y)), default=1e9)
+        if nearest > 180:
+            nearest = min((box_distance(x, y, box) for box in self.boxes.values()), default=1e9)
+        return nearest
+
+
+def spares_within(x, y, reach, index, members, whole_clusters=False):
+    """Unused spare cells by type whose box, or whose cluster's box, lies
+    within reach of a point."""
+    counts = {}
+    for cluster in index.near(x, y, int(reach // 100) + 1):
+        box = index.boxes[cluster]
+        if box_distance(x, y, box) > reach:
+            continue
+        whole = whole_clusters or math.hypot(max(abs(x - box[0]), abs(x - box[2])),
+                                             max(abs(y - box[1]), abs(y - box[3]))) <= reach
+        for cell in members[cluster]:
+            if cell["unused"] and (whole or box_distance(x, y, cell["box"]) <= reach):
+                counts[cell["master"]] = counts.get(cell["master"], 0) + 1
+    return counts
+
+
+def need_radius(x, y, need, index, members):
+    """Smallest distance from a point within which unused spares hold a need."""
+    distances = {master: [] for master in need}
+    for cluster in index.boxes:
+        for cell in members[cluster]:
+            if cell["unused"] and cell["master"] in distances:
+                distances[cell["master"]].append(box_distance(x, y, cell["box"]))
+    radius = 0.0
+    for master, count in need.items():
+        found = sorted(distances[master])
+        radius = max(radius, found[count - 1] if len(found) >= count else math.inf)
+    return radius
+
+
+def need_text(counts, need):
+    return ", ".join(f"{master[7:]} {counts.get(master, 0)} of {count}" for master, count in need.items())
+
+
+def first_of(names):
+    return f", first {names[0]}" if names else ""
+
+
+def check_spares(check, design, sizes, pins, keep_outs):
+    cells, ties = spare_cells(design, sizes, pins)
+    check(bool(cells), f"spare cells present ({len(cells)})")
+    if not cells:
+        return
+
+    # Names and content
+    misnamed = [cell["name"] for cell in cells if not cell["named"]]
+    check(not misnamed,
+          f"every spare cell named after its cluster and cell type ({len(misnamed)} not{first_of(misnamed)})")
+    members = {}
+    for cell in cells:
+        if cell["cluster"]:
+            members.setdefault(cell["cluster"], []).append(cell)
+    kinds = {name: group[0]["kind"] for name, group in members.items()}
+    general = sorted(name for name, kind in kinds.items() if kind == "general")
+    control = sorted(name for name, kind in kinds.items() if kind == "control")
+    check(len(control) == CONTROL_CLUSTERS and bool(general),
+          f"{CONTROL_CLUSTERS} control clusters and at least one general cluster ({len(control)} and {len(general)})")
+    wrong = []
+    for name, group in sorted(members.items()):
+        planned = planned_cells(kinds[name], pins)
+        found = {}
+        for cell in group:
+            found[cell["master"]] = found.get(cell["master"], 0) + 1
+        if found != planned:
+            difference = ", ".join(f"{master[7:]} {found.get(master, 0)} of {planned.get(master, 0)}"
+                                   for master in sorted(set(found) | set(planned))
+                                   if found.get(master, 0) != planned.get(master, 0))
+            wrong.append(f"{name} ({difference})")
+    for kind, names in (("general", general), ("control", control)):
+        planned = planned_cells(kind, pins)
+        content = ", ".join(f"{count} {master[7:]}" for master, count in planned.items())
+        bad = [text for text in wrong if text.split()[0] in names]
+        check(not bad, f"every {kind} cluster holds {content} ({len(bad)} not{first_of(bad)})")
+    total = {}
+    for cell in cells:
+        total[cell["master"]] = total.get(cell["master"], 0) + 1
+    print("note  spare cells " + ", ".join(f"{count} {master[7:]}" for master, count in sorted(total.items())))
+
+    # Placement status
+    loose = [f"{cell['name']} {cell['status']}" for cell in cells if cell["status"] != "FIXED"]
+    check(not loose, f"every spare cell fixed ({len(loose)} not{first_of(loose)})")
+
+    # Connections
+    inputs = [(cell["name"], pin, net) for cell in cells for pin, net in cell["inputs"]]
+    untied = [f"{cell['name']}/{pin} on {net}" for cell in cells for pin, net in cell["inputs"]
+              if net not in ties or ties[net]["cluster"] != cell["cluster"]]
+    check(not untied, f"every spare input on a tie net of its own cluster ({len(inputs)} inputs, "
+                      f"{len(untied)} not{first_of(untied)})")
+    crowded = [f"{net} with {len(tie['loads'])}" for net, tie in sorted(ties.items()) if len(tie["loads"]) > TIE_FANOUT]
+    check(not crowded, f"every tie net loads at most {TIE_FANOUT} inputs ({len(ties)} nets, "
+                       f"{len(crowded)} more{first_of(crowded)})")
+    strangers = [f"{inst}/{pin} on {net}" for net, tie in sorted(ties.items()) for inst, pin in tie["loads"]
+                 if not (SPARE_NAME.match(inst) and SPARE_NAME.match(inst).group(1) == tie["cluster"])]
+    check(not strangers,
+          f"every tie net loads only its own cluster's spare cells ({len(strangers)} not{first_of(strangers)})")
+    outputs = [(cell["name"], pin) for cell in cells if cell["master"] != TIE_CELL for pin, _, _ in cell["outputs"]]
+    loaded = [f"{cell['name']}/{pin} on {net}" for cell in cells if cell["master"] != TIE_CELL
+              for pin, net, loads in cell["outputs"] if loads]
+    check(not loaded, f"every spare output open ({len(outputs)} outputs, {len(loaded)} loaded{first_of(loaded)})")
+    flops = [cell for cell in cells if "CLK" in pins.get(cell["master"], {})]
+    unclocked = [f"{cell['name']}/CLK on {cell['clock']}" for cell in flops if not cell["clocked"]]
+    clock_nets = {cell["clock"] for cell in flops if cell["clocked"]}
+    sources = {}
+    for cell in flops:
+        if cell["clocked"]:
+            for source in cell["clock_sources"]:
+                sources.setdefault(source, set()).add(cell["clock"])
+    driven_by = ", ".join(source if source.startswith("port") else f"{len(nets)} {source}"
+                          for source, nets in sorted(sources.items()))
+    nets = f"{len(clock_nets)} net{'' if len(clock_nets) == 1 else 's'}"
+    check(bool(flops) and not unclocked,
+          f"every spare flip-flop clocked from a driven net that is not a tie net ({len(flops)} clock pins on {nets} "
+          f"driven by {driven_by or 'nothing'}, {len(unclocked)} not{first_of(unclocked)})")
+
+    # Reach of the general clusters
+    general_boxes = {name: cluster_box(members[name]) for name in general}
+    general_index = ClusterIndex(general_boxes)
+    samples = row_samples(design)
+    farthest_free = (0.0, None)
+    farthest_all = (0.0, None)
+    beyond = []
+    for x, y in samples:
+        distance = general_index.distance(x, y)
+        if distance > farthest_all[0]:
+            farthest_all = (distance, (x, y))
+        if kept_out(x, y, keep_outs):
+            continue
+        if distance > farthest_free[0]:
+            farthest_free = (distance, (x, y))
+        if distance > SPARE_REACH_UM:
+            beyond.append((x, y))
+    free = [sample for sample in samples if not kept_out(*sample, keep_outs)]
+    where = "at {:.1f} {:.1f} um".format(*farthest_free[1]) if farthest_free[1] else ""
+    check(bool(free) and not beyond,
+          f"every row sample outside the keep-outs within {SPARE_REACH_UM:g} um of a general cluster "
+          f"({len(free)} samples, {len(beyond)} not, farthest {farthest_free[0]:.1f} um {where})")
+    if farthest_all[1]:
+        print("note  farthest row sample from a general cluster over all row area "
+              "{:.1f} um at {:.1f} {:.1f} um".format(farthest_all[0], *farthest_all[1]))
+
+    # Changes the spares must hold
+    registers = [item for item in design["components"] if item["name"].startswith(OUTPUT_REGISTER)
+                 and "CLK" in pins.get(item["master"], {}) and item["x"] is not None]
+    all_boxes = {name: cluster_box(group) for name, group in members.items()}
+    all_index = ClusterIndex(all_boxes)
+    if registers:
+        centre_x = sum(item["x"] for item in registers) / len(registers)
+        centre_y = sum(item["y"] for item in registers) / len(registers)
+        counts = spares_within(centre_x, centre_y, OUTPUT_NEED_UM, all_index, members)
+        met = all(counts.get(master, 0) >= count for master, count in OUTPUT_NEED.items())
+        check(met, f"unused spares within {OUTPUT_NEED_UM:g} um of the output register's centre "
+                   f"({centre_x:.1f} {centre_y:.1f} um) hold release 1.2's change ({need_text(counts, OUTPUT_NEED)})")
+    else:
+        check(False, f"output register {OUTPUT_REGISTER}* found")
+    # Reach counts to a cluster's box, as the plan does; a cell at the far end
+    # of its cluster may lie up to a cluster's width further.
+    short = []
+    loose = []
+    for x, y in free:
+        counts = spares_within(x, y, SPARE_REACH_UM, all_index, members, whole_clusters=True)
+        if any(counts.get(master, 0) < count for master, count in SMALL_NEED.items()):
+            short.append((x, y))
+        counts = spares_within(x, y, SPARE_REACH_UM, all_index, members)
+        if any(counts.get(master, 0) < count for master, count in SMALL_NEED.items()):
+            loose.append((need_radius(x, y, SMALL_NEED, all_index, members), x, y))
+    small = ", ".join(f"{count} {master[7:]}" for master, count in SMALL_NEED.items())
+    check(bool(free) and not short,
+          f"clusters within {SPARE_REACH_UM:g} um of every row sample outside the keep-outs "
+          f"hold {small} ({len(short)} not{first_point(short)})")
+    if loose:
+        print("note  {0} samples reach those cells themselves within {2:.1f} um, not {1:g} um, "
+              "worst at {3:.1f} {4:.1f} um".format(len(loose), SPARE_REACH_UM, *max(loose)))
+
+
+def first_point(points):
+    return ", first at {:.1f} {:.1f} um".format(*points[0]) if points else ""
+
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 
@@ -256,10 +653,8 @@ def main():
         if not condition:
             failures.append(text)
 
-    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
-    sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
-    sizes = lef_sizes([os.path.join(platform, "sg13g2_stdcell.lef")]
-                      + [os.path.join(sram, macro + ".lef") for macro in MACROS])
+    sizes = lef_sizes(library_files())
+    pins = lef_pins(library_files())
     variables = make_variables(arguments.config)
     design = read_def(arguments.def_file)
 
@@ -287,11 +682,16 @@ def main():
     fill = re.compile(r"sg13g2_(fill|decap)")
     cell_area = sum(sizes[item["master"]][0] * sizes[item["master"]][1]
                     for item in cells if item["master"] in sizes and not fill.match(item["master"]))
+    spare_area = sum(sizes[item["master"]][0] * sizes[item["master"]][1]
+                     for item in cells if item["master"] in sizes and item["name"].startswith(SPARE_PREFIX))
     macro_area = sum(sizes[item["master"]][0] * sizes[item["master"]][1] for item in macros)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = (cell_area + macro_area) / core_area
-    check(UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1],
-          f"utilization {100 * utilization:.1f}% (cells {cell_area / 1e6:.3f} mm2, macros {macro_area / 1e6:.3f} mm2) "
+    without_spares = (cell_area - spare_area + macro_area) / core_area
+    check(all(UTILIZATION_RANGE[0] <= value <= UTILIZATION_RANGE[1] for value in (utilization, without_spares)),
+          f"utilization {100 * utilization:.1f}% with spare cells, {100 * without_spares:.1f}% without "
+          f"(cells {cell_area / 1e6:.3f} mm2, of which spare {spare_area / 1e6:.3f} mm2, "
+          f"macros {macro_area / 1e6:.3f} mm2) "
           f"within {100 * UTILIZATION_RANGE[0]:.0f} to {100 * UTILIZATION_RANGE[1]:.0f}%")
     unplaced = [item["name"] for item in components if item["status"] is None]
     check(not unplaced, f"every instance placed ({len(unplaced)} not)")
@@ -382,14 +782,25 @@ def main():
 
     # Scan
     flops = [item for item in cells if re.match(r"sg13g2_s?dfrbp", item["master"])]
-    plain = [item["name"] for item in flops if not item["master"].startswith("sg13g2_sd")]
-    check(not plain, f"every flip-flop is a scan flip-flop ({len(plain)} plain)")
+    spare_flops = {item["name"] for item in flops if item["name"].startswith(SPARE_PREFIX)}
+    plain = [item["name"] for item in flops
+             if not item["master"].startswith("sg13g2_sd") and item["name"] not in spare_flops]
+    check(not plain, f"every flip-flop but the spare ones is a scan flip-flop ({len(plain)} plain)")
     scan_flops = {item["name"] for item in flops if item["master"].startswith("sg13g2_sd")}
-    chains = scan_chains(design, scan_flops)
+    chains = scan_chains(design, scan_flops, spare_flops)
     if chains is None:
         print(f"note  scan chains not stitched yet ({len(scan_flops)} scan flip-flops)")
     else:
         check_chains(check, chains, scan_flops)
+        spliced = sorted(flop for chain in chains["chains"].values()
+                         for flop in chain["members"] if flop in spare_flops)
+        check(not spliced, f"no spare flip-flop in a scan chain ({len(spare_flops)} spare, "
+                           f"{len(spliced)} in a chain{first_of(spliced)})")
+
+    # Spare cells
+    keep_outs = [[box[0] - SPARE_CLEAR_UM, box[1] - SPARE_CLEAR_UM, box[2] + SPARE_CLEAR_UM, box[3] + SPARE_CLEAR_UM]
+                 for _, box in boxes]
+    check_spares(check, design, sizes, pins, keep_outs)
 
     print(f"{len(failures)} of the checks failed" if failures else "floorplan targets met")
     return 1 if failures else 0
