@@ -19,6 +19,16 @@ if {$congestion} {
   set overflow [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] Congestion $::env(CONGESTION)]
 }
 
+# The spare picture highlights the spare clusters over the cells, general
+# (spare_g) in cyan and control (spare_c) in red, with a legend under the
+# die. Use a resolution of about 3 um a pixel, or the clusters of a few
+# cells shrink to dots.
+set spares [expr {[info exists ::env(SPARES)] && $::env(SPARES)}]
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die_left   [expr {[[$block getDieArea] xMin] / double($micron)}]
+set die_bottom [expr {[[$block getDieArea] yMin] / double($micron)}]
+
 # Cells and macros, without supply grid or regions, and signal wires only
 # for the routed picture. The display controls need the viewer, which
 # gui::show opens off screen.
@@ -35,6 +45,12 @@ gui::show {
   }
   if {$congestion} {
     gui::select_marker_category $overflow
+  }
+  if {$spares} {
+    select -type Inst -name "spare_g*" -highlight 2
+    select -type Inst -name "spare_c*" -highlight 4
+    gui::add_label [expr {$die_left + 20}] [expr {$die_bottom - 8}] "general spares" "top left" cyan 10
+    gui::add_label [expr {$die_left + 600}] [expr {$die_bottom - 8}] "control spares" "top left" red 10
   }
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit

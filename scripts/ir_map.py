@@ -4,7 +4,7 @@
 # =============================================================================
 """Draws the static drop at every supply pin that sign-off's IR check wrote
 (ir/NET.voltage.csv) as a map of the die, with the supply taps and the worst
-point marked, and prints the worst point."""
+point marked and a colour scale in mV underneath, and prints the worst point."""
 
 import argparse
 import csv
@@ -15,6 +15,35 @@ import zlib
 PIXEL_UM = 5.0
 MARK = (255, 255, 255)
 TAP = (0, 0, 0)
+TEXT = (255, 255, 255)
+
+# Digits of the colour scale, 5 x 7 dots
+GLYPHS = {
+    "0": (" ### ", "#   #", "#  ##", "# # #", "##  #", "#   #", " ### "),
+    "1": ("  #  ", " ##  ", "  #  ", "  #  ", "  #  ", "  #  ", " ### "),
+    "2": (" ### ", "#   #", "    #", "   # ", "  #  ", " #   ", "#####"),
+    "3": ("#####", "   # ", "  #  ", "   # ", "    #", "#   #", " ### "),
+    "4": ("   # ", "  ## ", " # # ", "#  # ", "#####", "   # ", "   # "),
+    "5": ("#####", "#    ", "#### ", "    #", "    #", "#   #", " ### "),
+    "6": ("  ## ", " #   ", "#    ", "#### ", "#   #", "#   #", " ### "),
+    "7": ("#####", "    #", "   # ", "  #  ", " #   ", " #   ", " #   "),
+    "8": (" ### ", "#   #", "#   #", " ### ", "#   #", "#   #", " ### "),
+    "9": (" ### ", "#   #", "#   #", " ####", "    #", "   # ", " ##  "),
+    ".": ("     ", "     ", "     ", "     ", "     ", " ##  ", " ##  "),
+    "m": ("     ", "     ", "## # ", "# # #", "# # #", "#   #", "#   #"),
+    "V": ("#   #", "#   #", "#   #", "#   #", "#   #", " # # ", "  #  "),
+}
+FONT_SCALE = 2
+ADVANCE = 6 * FONT_SCALE
+TEXT_HEIGHT = 7 * FONT_SCALE
+
+# Colour scale under the map
+BAR_LEFT = 20
+BAR_RIGHT = 70
+BAR_GAP = 10
+BAR_HEIGHT = 14
+TICK_LENGTH = 4
+BAND_HEIGHT = BAR_GAP + BAR_HEIGHT + TICK_LENGTH + 2 + TEXT_HEIGHT + 8
 
 
 def colour(fraction):
@@ -26,6 +55,63 @@ def colour(fraction):
             part = (fraction - low) / (high - low)
             return tuple(round(a + (b - a) * part) for a, b in zip(low_rgb, high_rgb))
     return stops[-1][1]
+
+
+def draw_text(pixels, width, left, top, text):
+    for index, char in enumerate(text):
+        for row, line in enumerate(GLYPHS[char]):
+            for column, dot in enumerate(line):
+                if dot != "#":
+                    continue
+                for dy in range(FONT_SCALE):
+                    for dx in range(FONT_SCALE):
+                        x = left + index * ADVANCE + column * FONT_SCALE + dx
+                        y = top + row * FONT_SCALE + dy
+                        if 0 <= x < width and 0 <= y < len(pixels) // width:
+                            pixels[y * width + x] = TEXT
+
+
+def tick_step(top_mv):
+    """Smallest round step that gives at most six ticks."""
+    for step in (0.5, 1, 2, 5, 10, 20, 50, 100):
+        if top_mv / step <= 6:
+            return step
+    return 200
+
+
+def colour_scale(width, top_mv):
+    """Band of pixels with the colour bar and its ticks in mV."""
+    band = [(0, 0, 0)] * (width * BAND_HEIGHT)
+    bar_width = width - BAR_LEFT - BAR_RIGHT
+    for column in range(bar_width):
+        rgb = colour(column / (bar_width - 1))
+        for row in range(BAR_GAP, BAR_GAP + BAR_HEIGHT):
+            band[row * width + BAR_LEFT + column] = rgb
+
+    # Round ticks, then the top of the scale. A round tick too close to
+    # the top is left out, so that the labels do not overlap.
+    top_label = f"{top_mv:.1f}"
+    step = tick_step(top_mv)
+    ticks = []
+    value = 0.0
+    while value < top_mv:
+        ticks.append((value, f"{value:g}"))
+        value += step
+    top_column = BAR_LEFT + bar_width - 1
+    ticks = [(v, label) for v, label in ticks
+             if top_column - (BAR_LEFT + v / top_mv * (bar_width - 1))
+             > ADVANCE * (len(label) + len(top_label)) / 2 + ADVANCE]
+    ticks.append((top_mv, top_label))
+
+    tick_top = BAR_GAP + BAR_HEIGHT
+    text_top = tick_top + TICK_LENGTH + 2
+    for value, label in ticks:
+        column = BAR_LEFT + round(value / top_mv * (bar_width - 1))
+        for row in range(tick_top, tick_top + TICK_LENGTH):
+            band[row * width + column] = TEXT
+        draw_text(band, width, column - (len(label) * ADVANCE - FONT_SCALE) // 2, text_top, label)
+    draw_text(band, width, top_column + ADVANCE, BAR_GAP, "mV")
+    return band
 
 
 def write_png(path, pixels, width, height):
@@ -94,7 +180,8 @@ def main():
         mark(x_um, y_um, TAP, 3, False)
     mark(worst[1], worst[2], MARK, 6, True)
 
-    write_png(args.out, pixels, width, height)
+    pixels += colour_scale(width, top_mv)
+    write_png(args.out, pixels, width, height + BAND_HEIGHT)
     print(f"{args.net}: worst {worst[0]:.1f} mV ({100 * worst[0] / 1000 / args.supply:.2f}%) "
           f"at {worst[3]} ({worst[1]:.1f}, {worst[2]:.1f}); colour scale 0 to {top_mv:.1f} mV")
 
