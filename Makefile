@@ -8,16 +8,19 @@ SIGNOFF     ?= signoff
 CONFIG       = signoff/gme.toml
 SIGNOFF_OUT  = $(PROJECT_DIR)/build/signoff
 
-# Release 1.1, the start of the ECO
+# Earlier releases, each rebuilt from its own commit and checked against its
+# checksums. Release 1.2 is the header ECO on release 1.1.
 RELEASE_1_1         = 52f2facc5e3b2a0eb1221558343055a39dd51a24
 RELEASE_1_1_DIR     = $(PROJECT_DIR)/build/release_1_1
 RELEASE_1_1_RESULTS = $(RELEASE_1_1_DIR)/build/flow/lanes_4/results/ihp-sg13g2/gme/base
-RELEASE_1_1_CHECKED = $(RELEASE_1_1_DIR)/checked.md5
+RELEASE_1_2         = a66cbb45fc06cfec6e4df5b9f427a25e7409dadb
+RELEASE_1_2_DIR     = $(PROJECT_DIR)/build/release_1_2
+RELEASE_1_2_RESULTS = $(RELEASE_1_2_DIR)/build/flow/lanes_4/results/ihp-sg13g2/gme/eco
 
 include tools/tools.mk
 include tools/signoff.mk
 
-.PHONY: all ci cases bench mutants early release-1.1 frozen signoff clean
+.PHONY: all ci cases bench mutants early release-1.1 release-1.2 frozen signoff clean
 
 all: ci
 
@@ -47,28 +50,30 @@ early: defs
 	$(SIGNOFF) run $(CONFIG) --early $(BASE_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
 
 # -----------------------------------------------------------------------------
-# Release 1.1
+# Earlier releases
 # -----------------------------------------------------------------------------
 
-# Release 1.1 is rebuilt from its own commit, in a checkout of its own under
-# build/, and its routed netlist and DEF must match the release's checksums.
-# The sub-make gets none of this make's settings.
-release-1.1: $(RELEASE_1_1_CHECKED)
+# Each release is rebuilt in a clone of its own commit under build/, by that
+# commit's own make target, and its final netlist and DEF must match the
+# checksums in releases/. The sub-make gets none of this make's settings.
+# These rebuilds stay out of CI.
+define rebuild_release
+git -C $(PROJECT_DIR) cat-file -e $(1)^{commit} \
+  || { echo "commit $(1) is not in this clone's history"; exit 1; }
+if [ "$$(git -C $(2) rev-parse HEAD 2>/dev/null)" != "$(1)" ]; then \
+  rm -rf $(2) && git clone -q --no-checkout $(PROJECT_DIR) $(2) && \
+  git -C $(2) checkout -q $(1) && mkdir -p $(2)/build; \
+fi
+cd $(2) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES make $(3) > $(2)/make.log 2>&1 \
+  || { tail -n 20 $(2)/make.log; exit 1; }
+cd $(4) && md5sum -c $(PROJECT_DIR)/releases/$(5).md5
+endef
 
-$(RELEASE_1_1_CHECKED): FORCE
-	git -C $(PROJECT_DIR) cat-file -e $(RELEASE_1_1)^{commit} \
-	  || { echo "release 1.1 ($(RELEASE_1_1)) is not in this clone's history"; exit 1; }
-	if [ "$$(cat $(RELEASE_1_1_DIR)/commit 2>/dev/null)" != "$(RELEASE_1_1)" ]; then \
-	  rm -rf $(RELEASE_1_1_DIR) && mkdir -p $(RELEASE_1_1_DIR)/build && \
-	  git -C $(PROJECT_DIR) archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_DIR) && \
-	  echo $(RELEASE_1_1) > $(RELEASE_1_1_DIR)/commit; \
-	fi
-	cd $(RELEASE_1_1_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES make finish > $(RELEASE_1_1_DIR)/make.log 2>&1 \
-	  || { tail -n 20 $(RELEASE_1_1_DIR)/make.log; exit 1; }
-	cd $(RELEASE_1_1_RESULTS) && md5sum -c $(PROJECT_DIR)/eco/release_1_1.md5
-	cd $(RELEASE_1_1_RESULTS) && md5sum 6_final.v 6_final.def > $@.new
-	cmp -s $@.new $@ || mv $@.new $@
-	rm -f $@.new
+release-1.1:
+	$(call rebuild_release,$(RELEASE_1_1),$(RELEASE_1_1_DIR),finish,$(RELEASE_1_1_RESULTS),release_1_1)
+
+release-1.2:
+	$(call rebuild_release,$(RELEASE_1_2),$(RELEASE_1_2_DIR),eco,$(RELEASE_1_2_RESULTS),release_1_2)
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -77,11 +82,11 @@ $(RELEASE_1_1_CHECKED): FORCE
 # The project's own checks of the layout and the netlists
 LAYOUT_CHECKS = check-chains check-route equivalence reset-x netlist-bist scan-shift clock-check fill-timing
 
-# The ECO's layout against release 1.1, as sign-off judges it
-frozen: eco
+# Pins and outline against release 1.2, as sign-off judges them
+frozen: release-1.2 finish
 	$(SIGNOFF) run $(CONFIG) --only frozen --out $(SIGNOFF_OUT)/frozen
 
-CI_STEPS = tools-check bench mutants eco frozen $(LAYOUT_CHECKS)
+CI_STEPS = tools-check bench mutants finish check-floorplan $(LAYOUT_CHECKS)
 
 # make stops at the first failing step, so reaching the end means all passed.
 ci: $(CI_STEPS)
@@ -97,7 +102,7 @@ SIGNOFF_FLAGS ?=
 
 # The density deck and the long bench run take less than the sign-off run,
 # so they run beside it, and any of them failing fails the target.
-signoff: synth eco views $(LAYOUT_CHECKS)
+signoff: release-1.2 synth finish views check-floorplan $(LAYOUT_CHECKS)
 	mkdir -p $(CHECK_DIR)
 	($(density_check)) > $(CHECK_DIR)/density.make.log 2>&1 & density=$$!; \
 	($(long_bench_check)) > $(CHECK_DIR)/bench_long.make.log 2>&1 & long=$$!; \

@@ -6,24 +6,22 @@ include = "signoff/gme.limits.toml"
 design  = "design.json"
 
 # The layout run below build/flow and its variant; another is judged with
-# -D run=NAME or -D variant=NAME. The variant eco is release 1.1 with the
-# header ECO, and synth is the changed RTL's synthesis, its reference of
-# equivalence.
+# -D run=NAME or -D variant=NAME.
 [vars]
 run     = "lanes_4"
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/$run/synth/gme.v"
 def   = "build/flow/$run/results/ihp-sg13g2/gme/$variant/6_final.def"
 gds   = "build/flow/$run/results/ihp-sg13g2/gme/$variant/6_final.gds"
 
-# The ECO adds cells in free sites and routes their nets on release 1.1's
-# routed layout, rebuilt from its commit (make release-1.1). The fill and
-# decap cells that the new cells displace are physical only and not compared.
+# The chip sees the block by its outline and pins, which stay those of
+# release 1.2, rebuilt from its commit (make release-1.2). Everything inside
+# is a new layout.
 [frozen]
-start = "build/release_1_1/build/flow/lanes_4/results/ihp-sg13g2/gme/base/6_final.def"
-keep  = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+start = "build/release_1_2/build/flow/lanes_4/results/ihp-sg13g2/gme/eco/6_final.def"
+keep  = ["pins", "pin_order", "outline"]
 
 # -----------------------------------------------------------------------------
 # Modes
