@@ -161,10 +161,11 @@ endef
 # timed at the slow and the fast corner with the fill extracted as grounded
 # metal, which bounds its load, and without it, for the difference. One
 # session each; the check fails when a slack with the fill is negative or
-# when the database holds no fill. The ECO's new paths are reported apart.
+# when the database holds no fill. Paths through FILL_THROUGH, such as an
+# ECO's new cells, are reported apart.
 FILL_DIR       = $(CHECK_DIR)/fill
 FILL_DATABASE ?= $(RESULTS_DIR)/6_final.odb
-FILL_THROUGH  ?= $(if $(filter eco,$(VARIANT)),eco_header_*/X)
+FILL_THROUGH  ?=
 
 fill-timing:
 	test -f $(FILL_DATABASE) || { echo "no $(FILL_DATABASE)"; exit 1; }

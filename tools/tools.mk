@@ -8,9 +8,9 @@ LANES       ?= 4
 RUN         ?= lanes_$(LANES)
 RTL_FILES   ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 
-# The stages from synthesis to routing write the variant base. The checks
-# judge the layout of VARIANT, which is the ECO on release 1.1 by default.
-VARIANT     ?= eco
+# The stages from synthesis to routing write the variant base, which the
+# checks judge unless VARIANT names another.
+VARIANT     ?= base
 FLOW_DIR     = $(PROJECT_DIR)/build/flow/$(RUN)
 SYNTH_DIR    = $(FLOW_DIR)/synth
 BASE_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/gme/base
@@ -36,7 +36,7 @@ LAYOUT_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
                 FILL_CONFIG=$(PROJECT_DIR)/flow/fill.json \
                 -o $(BASE_RESULTS)/1_2_yosys.v -o $(BASE_RESULTS)/1_2_yosys.sdc
 
-.PHONY: tools-check synth floorplan place cts route finish defs eco picture routed-picture congestion-picture check-floorplan \
+.PHONY: tools-check synth floorplan place cts route finish defs picture routed-picture spare-picture congestion-picture check-floorplan \
         check-chains clock-check scan-shift net-crossings layout-clean FORCE
 
 # -----------------------------------------------------------------------------
@@ -111,44 +111,6 @@ route: cts
 finish: route
 	cd $(PROJECT_DIR) && $(LAYOUT_FLOW) finish
 
-# -----------------------------------------------------------------------------
-# ECO on release 1.1
-# -----------------------------------------------------------------------------
-
-# The ECO stage edits the routed and filled database of release 1.1 and
-# writes the fill stage's result of the variant eco. The flow's own final
-# stages then write its netlist, DEF, SPEF, reports and GDS.
-ECO_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/gme/eco
-ECO_REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/gme/eco
-ECO_LOGS    = $(FLOW_DIR)/logs/ihp-sg13g2/gme/eco
-ECO_INPUTS  = $(sort $(wildcard $(PROJECT_DIR)/eco/*)) $(PROJECT_DIR)/flow/fill.json \
-              $(PROJECT_DIR)/flow/wire_rc.tcl $(PROJECT_DIR)/tools/tools.mk
-
-$(FLOW_DIR)/eco_inputs.sha: FORCE
-	mkdir -p $(FLOW_DIR)
-	cat $(ECO_INPUTS) | sha256sum > $@.new
-	cmp -s $@.new $@ || mv $@.new $@
-	rm -f $@.new
-
-$(ECO_RESULTS)/6_1_fill.odb: $(RELEASE_1_1_CHECKED) $(FLOW_DIR)/eco_inputs.sha
-	rm -rf $(FLOW_DIR)/*/ihp-sg13g2/gme/eco
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	cp $(RELEASE_1_1_RESULTS)/1_2_yosys.sdc $(RELEASE_1_1_RESULTS)/6_final.sdc $(ECO_RESULTS)/
-	cp $(RELEASE_1_1_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cd $(PROJECT_DIR) && START_DATABASE=$(RELEASE_1_1_RESULTS)/6_final.odb START_SDC=$(RELEASE_1_1_RESULTS)/6_final.sdc \
-	  SLOW_LIB_FILES="$(LIBS_slow)" FAST_LIB_FILES="$(LIBS_fast)" WIRE_RC_FILE=flow/wire_rc.tcl \
-	  FILL_CONFIG=flow/fill.json DRC_REPORT=$(ECO_REPORTS)/5_route_drc.rpt RESULT_DATABASE=$@.new \
-	  $(LAYOUT) -threads 8 -exit eco/header_counters.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
-	  || { tail -n 20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
-	grep "^eco:" $(ECO_LOGS)/6_0_eco.log | head -n 3
-	mv $@.new $@
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	cd $(PROJECT_DIR) && $(LAYOUT_FLOW) FLOW_VARIANT=eco do-6_report do-gds > $(ECO_LOGS)/final.make.log 2>&1 \
-	  || { tail -n 20 $(ECO_LOGS)/final.make.log; exit 1; }
-
-eco: $(ECO_RESULTS)/6_final.gds
-
 # DEF of each saved stage, beside its database.
 STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
          3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place 4_cts 5_route 6_final
@@ -167,9 +129,14 @@ picture: defs
 	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen DEF=$(BASE_RESULTS)/3_place.def PICTURE=$(BASE_REPORTS)/placement.png \
 	  $(PICTURES) -no_splash -exit flow/picture.tcl > $(BASE_REPORTS)/placement.png.log 2>&1
 
-routed-picture: eco
+routed-picture: finish
 	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen DEF=$(RESULTS_DIR)/6_final.def PICTURE=$(REPORTS_DIR)/routing.png ROUTING=1 \
 	  $(PICTURES) -no_splash -exit flow/picture.tcl > $(REPORTS_DIR)/routing.png.log 2>&1
+
+# Spare clusters marked on the routed layout, for the next metal-only change
+spare-picture: finish
+	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen DEF=$(RESULTS_DIR)/6_final.def PICTURE=$(REPORTS_DIR)/spares.png SPARES=1 RESOLUTION=3.0 \
+	  $(PICTURES) -no_splash -exit flow/picture.tcl > $(REPORTS_DIR)/spares.png.log 2>&1
 
 # Global-route congestion of the tree stage, drawn over the cells
 congestion-picture: defs
@@ -190,7 +157,7 @@ check-floorplan: defs
 	  --config flow/config.mk --lanes $(LANES)
 
 # The chains again on the routed layout, after hold repair and the router.
-check-chains: eco
+check-chains: finish
 	cd $(PROJECT_DIR) && python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/6_final.def \
 	  --config flow/config.mk --lanes $(LANES)
 
