@@ -62,10 +62,9 @@ export CORE_AREA := $(DIE_MARGIN_X) $(DIE_MARGIN_Y) \
                     $(shell echo "$(CORE_WIDTH) + $(DIE_MARGIN_X)" | bc) \
                     $(shell echo "$(CORE_HEIGHT) + $(DIE_MARGIN_Y)" | bc)
 
-# Stream pins sit in a gap at the centre of each macro strip, and the west
-# pins within the middle of the west edge, clear of both strips.
+# The macro strips leave a gap at their centre for the stream pins, whose
+# places flow/pins.tcl takes from flow/pins.txt.
 export STREAM_PIN_GAP = 200
-export WEST_PIN_SPAN  = 600
 
 export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL         = $(PROJECT_DIR)/flow/pins.tcl
