@@ -20,14 +20,14 @@ belongs to the chip and the block draws nothing on it.
 1.1 Pins
 --------
 
-The pin script fixes each pin's side and layer, keeps the stream pins within
-90 um of the centre of their edge and the west pins within 300 um of the
-middle of the west edge, and keeps the data, address and scan buses together
-and in order. ``clk`` is fixed at the middle of the west edge, and the pin
-placer chooses the other positions. The following table gives the pin centres
-of layouts lay3 and lay5, which are the same, read from the placed DEF,
-which the routed DEF keeps.
-Positions are x on the north and south edges and y on the west edge, in um
+Every signal pin keeps the layer, place and size that it had in release
+1.2, which in turn kept those of release 1.1. The pin script places them
+from ``flow/pins.txt``, written from release 1.2's DEF, and sign-off's
+frozen check compares the pins, their order and the outline with release
+1.2's DEF. The stream pins lie within 90 um of the centre of their edge and
+the west pins within 300 um of the middle of the west edge, with the data,
+address and scan buses together and in order. The following table gives the
+pin centres. Positions are x on the north and south edges and y on the west edge, in um
 from the die's lower left corner, and for a bus they are those of the bit
 named first and the bit named last. Each pin is a 0.2 x 0.72 um shape whose
 centre lies 0.36 um inside the die edge.
@@ -62,8 +62,8 @@ scan_in[15:0]      west   Metal3  891.36     905.76     0.96
 scan_out[15:0]     west   Metal3  906.72     921.12     0.96
 =================  =====  ======  =========  =========  ======
 
-Another layout can move every pin but ``clk`` within these limits, so the
-positions must be taken again from the DEF of the layout that is handed off.
+A later layout keeps these positions as long as it places the pins from
+the same table.
 
 2 Supply
 ========
@@ -247,7 +247,50 @@ Address    Name         Content
 0x32       BIST_STATE   [0] running, [1] done
 =========  ===========  ======================================================
 
-6 Views
+6 Spare cells
+=============
+
+The block carries 3,399 spare cells in 177 clusters for changes in the
+metal layers alone. Their plan, content and spacing are derived in
+flow/README.rst (section 8), and runs/gme_spares.png shows them on the
+layout. Every spare cell's instance name starts with ``spare_``, followed by
+its cluster (``spare_gNNN`` general, ``spare_cNNN`` control), its cell and an
+index, as in ``spare_g012_nand2_1_0``. Every input is tied low through a tie
+cell of its own cluster and every output is open, so the spares hold
+constant values and draw leakage alone, except the 330 spare flip-flops,
+whose clock pins are on the clock tree and are held in reset. The
+following table gives the spare cells by type and by region along the
+length, from the final DEF of release 1.3. A cluster counts in the region
+of its west edge.
+
+==================  =========  =========  =========  =========  =========  =========  =========
+Cell                West end   Lane 0     Lane 1     Centre     Lane 2     Lane 3     Total
+==================  =========  =========  =========  =========  =========  =========  =========
+General clusters    5          26         18         72         18         26         165
+Control clusters    0          0          0          12         0          0          12
+``dfrbp_1``         10         52         36         144        36         52         330
+``mux2_1``          5          26         18         96         18         26         189
+``a21o_1``          0          0          0          96         0          0          96
+``a21oi_1``         5          26         18         72         18         26         165
+``o21ai_1``         5          26         18         72         18         26         165
+``nand3_1``         5          26         18         72         18         26         165
+``nor3_1``          5          26         18         84         18         26         177
+``nand2_1``         10         52         36         144        36         52         330
+``nor2_1``          10         52         36         156        36         52         342
+``nand3b_1``        0          0          0          12         0          0          12
+``nand2b_1``        0          0          0          12         0          0          12
+``nor4_1``          0          0          0          12         0          0          12
+``buf_2``           10         52         36         156        36         52         342
+``inv_2``           10         52         36         144        36         52         330
+``tielo``           20         104        72         360        72         104        732
+Cells               95         494        342        1632       342        494        3399
+==================  =========  =========  =========  =========  =========  =========  =========
+
+``scripts/spare_cells.py --def DEF --at X Y`` (or ``--instance NAME``) lists
+the nearest unused spares of each type with their distances. The spare
+cells take 44,188 um2, 1.6% of the standard-cell area.
+
+7 Views
 =======
 
 ``make views`` writes the hand-off views of the routed layout into
