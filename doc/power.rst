@@ -21,7 +21,8 @@ The power window is the fit phase, from 1,000 cycles after the last vector
 beat to the first parameter beat, which the bench prints as
 ``fit_start_ns`` and ``fit_end_ns`` (43,441 to 74,609 ns of the run, 31.2 us
 or 4,052 cycles). The simulation gives the activity of every one of the
-netlist's 545,233 pins, clock pins included (run lay5-full). Glitches are not counted, since the
+netlist's 550,765 pins, clock pins included (run spare-record, release
+1.3's layout). Glitches are not counted, since the
 activity comes from a simulation without cell delays.
 
 Each macro adds its characterized power at one access per cycle at 130 MHz
@@ -42,20 +43,27 @@ Total                                   18                     141.2 mW
 =======
 
 Sign-off's power check reads the final netlist with its extracted wires at
-the typical corner. The power over the window of run lay5-full (layout lay5,
-commit b14c1b6) is given in the following table. The macros' part holds
-the characterized power of section 1 and their simulated accesses.
+the typical corner. The power over the window of run spare-record (release
+1.3's layout, commit a06c76e) is given in the following table, with that of
+run lay5-full (layout lay5, commit b14c1b6, kept by releases 1.1 and 1.2).
+The macros' part holds the characterized power of section 1 and their
+simulated accesses.
 
-=====================  ==========
-Part                   Power
-=====================  ==========
-Sequential cells       108.9 mW
-Combinational cells    31.0 mW
-Clock tree             31.2 mW
-Macros                 145.3 mW
-Leakage                0.1 mW
-Total                  316.4 mW
-=====================  ==========
+=====================  ==============  ==============
+Part                   spare-record    lay5-full
+=====================  ==============  ==============
+Sequential cells       110.8 mW        108.9 mW
+Combinational cells    30.2 mW         31.0 mW
+Clock tree             33.7 mW         31.2 mW
+Macros                 145.3 mW        145.3 mW
+Leakage                0.1 mW          0.1 mW
+Total                  320.0 mW        316.4 mW
+=====================  ==============  ==============
+
+The 3,399 spare cells take 2.30 mW in the sequential and combinational
+parts, nearly all of it the clock pins of the 330 spare flip-flops, and
+0.5 uW of leakage. The tree's buffers that drive them are in the clock
+tree's part.
 
 3 Static IR drop
 ================
@@ -68,28 +76,27 @@ those ten points as ideal sources and nothing else.
 The specification's limit is 24 mV (2%) a rail at 1.25 times the virus
 power. Static drop scales with the current, so at the virus power itself
 the limit is 2% / 1.25 = 1.6%, 19.2 mV of 1.2 V, which is the figure that
-sign-off checks. The result of run lay5-full is given in the following
+sign-off checks. The result of run spare-record is given in the following
 table, with the drop at 1.25 times the virus power worked out from it.
 
 =====  =============  ===============  ===================  ==========================
 Rail   Virus power    Limit            At 1.25 times        Worst point
 =====  =============  ===============  ===================  ==========================
-VDD    1.48%          1.6%, 19.2 mV    1.85%, 22.2 mV       east end, x 4,958 um
-       17.7 mV
-VSS    1.37%          1.6%, 19.2 mV    1.71%, 20.5 mV       east end, x 4,955 um
-       16.4 mV
+VDD    1.50%          1.6%, 19.2 mV    1.88%, 22.5 mV       centre, x 2,091 um
+       18.0 mV
+VSS    1.44%          1.6%, 19.2 mV    1.80%, 21.6 mV       centre, x 2,086 um
+       17.3 mV
 =====  =============  ===============  ===================  ==========================
 
-Both worst points lie at the east end of the core, beyond the fifth tap
-(x 4,452 and 4,489 um), in the band of lane 3. They are the clock buffer
-``clkbuf_leaf_1640_clk`` at y 439 um for VDD and the register
-``g_lane[3].u_lane.raw_delay[210]`` at y 427 um for VSS. The 500 um beyond the outer taps draw their current from one
-side only. The drop midway between the second and third taps, where the
-logic is densest, is 16.6 mV on VDD and 16.3 mV on VSS.
+Both worst points lie in the centre unit's band at y 352 to 355 um, midway
+between the second and third taps and next to the south label buffer, where
+the logic is densest. On lay5 they lay at the east end beyond the fifth tap,
+at 17.7 and 16.4 mV.
 
-The maps below draw the drop at every supply pin, blue for none and red for
-19.2 mV, with the taps as black squares and the worst point as a white
-cross. ``scripts/ir_map.py`` draws them from the check's voltage files.
+The maps below draw the drop of run spare-record at every supply pin, blue
+for none and red for 19.2 mV, with the taps as black squares, the worst
+point as a white cross and the colour scale in mV underneath.
+``scripts/ir_map.py`` draws them from the check's voltage files.
 
 .. image:: ../runs/ir_final_vdd.png
 .. image:: ../runs/ir_final_vss.png
@@ -116,8 +123,9 @@ No.    Change                                             VDD                VSS
 5 Hot spots
 ===========
 
-The densest logic and the clock buffers midway between taps are not the
-hot spots of the final layout. The worst clock buffer of VDD is the one at
+On lay5 the densest logic and the clock buffers midway between taps were
+not the hot spots, as the following figures of run lay5-full show. On
+release 1.3's layout they are (section 3). On lay5 the worst clock buffer of VDD is the one at
 the east end (17.7 mV), and the worst of VSS, ``clkbuf_19_34__f_clk`` at
 the west end, reads 16.3 mV. Near x 2,000 um, midway between the second
 and third taps, the worst VDD pin reads 16.6 mV and the worst VSS pin, a

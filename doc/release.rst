@@ -6,7 +6,53 @@
 Ischitella-GME releases
 ==============================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 of gme is a new base layout of the RTL of release 1.2, from
+synthesis to GDS, with spare cells for later changes in the metal layers
+alone. It is commit e02f8ec. The RTL is unchanged, so the header's frame
+errors of release 1.2 are now in the synthesized netlist rather than in an
+ECO patch. The following table states what changed against release 1.2.
+
+==================================  ==========================================
+Item                                In release 1.3
+==================================  ==========================================
+Outline and pins                    kept: every signal pin is placed from
+                                    release 1.2's pin table, and sign-off's
+                                    frozen check finds the pins, their order
+                                    and the outline unchanged
+Macro placement, power grid         unchanged scripts
+Placement, clock tree, routing,     new; the macros' clock branches now tap
+fill                                only tree cells of drive 4 and up
+Netlist                             the current RTL's synthesis with scan,
+                                    repair and 3,399 spare cells in 177
+                                    clusters (flow/README.rst, section 8)
+Scan chains                         16 chains of 1,409 or 1,410 flip-flops,
+                                    restitched; the spare flip-flops are in
+                                    none
+==================================  ==========================================
+
+Everything that sign-off judges was rerun on the new layout in the release
+run, and the project's checks ran with it: the floorplan check with the
+spare checks on the placed and routed DEF, equivalence of the routed
+netlist to the RTL, the reset runs, memory BIST and scan shift on the final
+netlist, the clock check, the fill-timing bound, the kit's density deck and
+the long bench run. The extra DRC rules of the kit were not rerun
+(runs/extra_drc.rst ran them on release 1.1's GDS). No metal-only change
+has been made with the spare cells yet, so ``scripts/spare_cells.py`` and
+the spare checks have been run only on layouts whose spares are all
+unused.
+
+A clean clone of e02f8ec ran ``make signoff SIGNOFF_FLAGS="--release -j
+12"``, which rebuilt release 1.2 from its commit and matched its checksums,
+laid out the RTL and ran the project's checks, the kit's density deck and
+the long bench run. The release run release-1.3 gave SIGNOFF PASS with 31
+checks passed, ``frozen`` and ``record`` among them (runs/release_1_3.rst),
+and the design is signed off. Its final netlist and DEF are the same, file
+for file, as those of layout run spare-3 and of the CI run beside it.
+
+2 Release 1.2
 =============
 
 Release 1.2 of gme is commit a66cbb4. It changes the function: the header
@@ -15,7 +61,7 @@ beat of every parameter packet carries ``ERR_FRAME`` in bits 55:24
 parameter packet). The change was made as a functional ECO on the routed and
 filled database of release 1.1, which ``make release-1.1`` rebuilds from its
 own commit and checks against the release's netlist and DEF checksums. The
-ECO stage (``eco/header_counters.tcl``) adds 43 cells in free sites beside
+ECO stage (``eco/header_counters.tcl`` in that commit) adds 43 cells in free sites beside
 the output register, removes only the fill cells that they displace, routes
 the nets that it touched and draws the metal fill again
 (runs/eco_header.rst). The changed RTL was synthesized only as the
@@ -44,9 +90,11 @@ passed every check but the four function checks, which ran the bench of
 release 1.1. With the new bench, run eco-function passed all six function
 checks. The release run of commit a66cbb4 from a clean clone, release-1.2,
 gave SIGNOFF PASS with 31 checks passed, ``frozen`` and ``record`` among
-them (runs/release_1_2.rst), and the design is signed off.
+them (runs/release_1_2.rst), and the design is signed off. ``make
+release-1.2`` rebuilds it from its commit, with release 1.1 below it, and
+checks its netlist and DEF against ``releases/release_1_2.md5``.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 of gme is commit 52f2fac, and the design is signed off. It is
@@ -56,7 +104,8 @@ SIGNOFF_FLAGS="--release -j 12"``, which built the layout to GDS, the views
 and the project's checks and then ran the sign-off command's release run,
 with the kit's density deck beside it. The run, release-1.1, gave SIGNOFF
 PASS with 30 checks passed, the comparison with runs/signoff.csv among them
-(runs/release_1_1.rst).
+(runs/release_1_1.rst). ``make release-1.1`` rebuilds it from its commit and
+checks its netlist and DEF against ``releases/release_1_1.md5``.
 
 Release 1.0 is commit 9c6bddf, signed off in run release-1.0
 (runs/release_1_0.rst), with the same routing and no fill. An earlier
@@ -64,7 +113,7 @@ release run, lay5-release, ended with SIGNOFF FAIL in drc only, because a
 memory guard of the same session stopped the kit's wells deck with SIGTERM.
 No marker was found, and the run was repeated as release-1.0.
 
-3 Deliverables
+4 Deliverables
 ==============
 
 Every deliverable is built from committed files. None of the built files is
@@ -88,37 +137,41 @@ Integration notes                      ``doc/integration.rst``              comm
 Sign-off record                        ``runs/signoff.csv``                 ``signoff run --record``
 =====================================  ===================================  ==========================
 
-``make signoff`` rebuilds release 1.1, runs the ECO stage, and builds the
-views, the project's checks (chains, route, equivalence, reset, netlist
-BIST, scan shift, clock tree, the fill's timing bound, the kit's density
-deck and the long bench run) and the whole sign-off run of release 1.2.
-``make views`` and the checks take the variant ``VARIANT`` (``eco``) of the
-layout of ``RUN``, which is ``lanes_4`` by default. Release 1.1 itself is
-rebuilt by ``make release-1.1`` in ``build/release_1_1``, and signed off
-by running ``make signoff`` in a clean checkout of commit 52f2fac.
+``make signoff`` rebuilds release 1.2 for the frozen check, lays out the
+current RTL, and builds the views, the project's checks (floorplan and
+spare cells, chains, route, equivalence, reset, netlist BIST, scan shift,
+clock tree, the fill's timing bound, the kit's density deck and the long
+bench run) and the whole sign-off run of release 1.3. ``make views`` and
+the checks take the variant ``VARIANT`` (``base``) of the layout of
+``RUN``, which is ``lanes_4`` by default. Releases 1.1 and 1.2 are rebuilt
+by ``make release-1.1`` and ``make release-1.2`` under ``build/``, outside
+CI.
 
-4 Status of release 1.1
+5 Status of release 1.3
 =======================
 
 The closed items, each with its figure and run, are given in the following
-table.
+table. Run spare-record is the sign-off record run on the same layout
+(runs/spare_layout.rst), and spare-3 the layout run with the project's
+checks.
 
 ============================================  ===============================  ==============
 Item                                          Figure                           Run
 ============================================  ===============================  ==============
-Setup, slow corner, every mode                +0.188 ns                        release-1.1
-Hold, fast corner, every mode                 +0.080 ns                        release-1.1
-Setup and hold with the fill on VSS           +0.176 ns, +0.080 ns             release-1.1
-Static IR drop at the virus power             VDD 1.48%, VSS 1.37%             release-1.1
-DRC, the kit's main rules, and LVS            0 markers, no fault              release-1.1
-The kit's window density rules                no marker                        release-1.1
-Clock skew and insertion, slow corner         0.448 ns, 2.548 ns               release-1.1
-Scan shift, 16 chains, final netlist          22,546 flip-flops shift          release-1.1
-Memory BIST, 18 macros, final netlist         passes                           release-1.1
-Equivalence, final netlist to RTL             EQUIVALENT                       release-1.1
-Frame latency, eight passes                   18,590 cycles                    release-1.1
-Mutants, all and control                      30 of 30, 18 of 20               release-1.1
-Coverage, lines and branches                  99.6%, 98.0%                     release-1.1
+Setup, slow corner, every mode                +0.217 ns                        release-1.3
+Hold, fast corner, every mode                 +0.062 ns                        release-1.3
+Setup and hold with the fill on VSS           +0.180 ns, +0.095 ns             spare-3
+Static IR drop at the virus power             VDD 1.50%, VSS 1.44%             release-1.3
+Power on the virus window                     320.0 mW, spares 2.3 mW          spare-record
+DRC, the kit's main rules, and LVS            0 markers, LVS clean                            release-1.3
+The kit's window density rules                no marker                           release-1.3
+Clock skew and insertion, slow corner         0.342 ns, 2.371 ns               spare-3
+Scan shift, 16 chains, final netlist          22,546 flip-flops shift          spare-3
+Memory BIST, 18 macros, final netlist         passes                           spare-3
+Equivalence, final netlist to RTL             EQUIVALENT, spares included      spare-3
+Pins, pin order and outline                   as release 1.2                   release-1.3
+Spare cells                                   3,399 in 177 clusters, fixed,    spare-3
+                                              tied, none in a chain
 ============================================  ===============================  ==============
 
 The open items are given in the following table. None of them is a check
@@ -127,11 +180,14 @@ of the sign-off command, and each has a row in ``signoff/pending``.
 ============================================  ===============================  ==============
 Item                                          Figure                           Run
 ============================================  ===============================  ==============
-Overflow before detailed routing              241, 207 on Metal5               release-1.1
-Slow-corner skew that follows the overflow    0.448 ns (limit 0.6 ns)          release-1.1
-Global Metal3 density (kit's M3.j)            33.3% (kit's 35%)                release-1.1
-Global TopMetal2 density (kit's TM2.c)        0%, TopMetal2 is the chip's      release-1.1
-The kit's extra DRC rules                     4 M2.c1 inside the kit's SRAM    runs/extra_drc
+Overflow before detailed routing              16 (241 in release 1.1)          spare-3
+Global Metal3 density (kit's M3.j)            34.5% (kit's 35%)                             release-1.3
+Global TopMetal2 density (kit's TM2.c)        0%, TopMetal2 is the chip's      release-1.3
+The kit's extra DRC rules                     4 M2.c1 inside the kit's SRAM,   runs/extra_drc
+                                              on release 1.1's GDS
 ============================================  ===============================  ==============
 
-``make signoff`` from a clean checkout reproduces the README's table.
+The slow-corner skew, which followed the overflow and stood open at
+0.448 ns on release 1.1, is 0.342 ns on release 1.3 with an overflow of 16,
+and its row has left ``signoff/pending``. ``make signoff`` from a clean
+checkout reproduces the README's table.

@@ -53,9 +53,19 @@ eco                 e4d5d05  ECO to GDS   +0.250 new ---      +0.301    ---     
 eco-record          e4d5d05  sign-off     +0.188 so  0        +0.080    ---       0      4.412       eco_header
 eco-function        4e3a18e  function     ---        ---      ---       ---       ---    ---         eco_header
 release-1.2         a66cbb4  release      +0.188 so  0        +0.080    ---       0      4.412       release_1_2
+r13-base            3c27e28  tree         ---        ---      ---       ---       ---    ---         spare_layout
+spare-1             460eb56  tree         ---        ---      ---       ---       ---    ---         spare_layout
+spare-2             dd4fe35  GDS          +0.16      0        ---       111       0      4.320       spare_layout
+spare-3             a06c76e  GDS          +0.23      0        ---       16        0      4.308       spare_layout
+spare-record        a06c76e  sign-off     +0.217 so  0        +0.062    16        0      4.308       spare_layout
+release-1.3         e02f8ec  release      +0.217 so  0        +0.062    16        0      4.308       release_1_3
 ==================  =======  ===========  =========  =======  ========  ========  =====  ==========  ================
 
 In the eco row, the slacks are those of the ECO's new paths (make
 fill-timing without the fill), and the overflow column does not apply,
 since the stage routes only its own nets incrementally. eco-1 was the first
 decode, whose netlist the equivalence check left INCONCLUSIVE.
+
+r13-base and spare-1 stopped at the clock check after the tree, on an
+insertion delay of 3.072 and 3.037 ns at the slow corner. spare-record ran
+eleven of sign-off's checks with ``--record`` on spare-3's layout.

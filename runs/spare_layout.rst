@@ -43,8 +43,13 @@ the arrival at the register moved from 2.756 to 3.036 ns::
    built:  clkbuf_17_19_0_clk  sg13g2_buf_2  fanout 1  arr 2.162
    hung:   clkbuf_17_19_0_clk  sg13g2_buf_2  fanout 2  arr 2.329
 
-The branches now tap only tree cells of drive 4 and up (dd4fe35). On the
-same placement the check then read 2.923 ns and a skew of 0.433 ns.
+Two tries on spare-1's placement came first and were dropped. With
+``-max_skew 0.3`` the tree builder balanced the registers to the clock gates
+and built a tree 27 to 33 cells deep, and the check read 3.967 ns. Leaving
+out the last step of the repair after the tree (``-skip_last_gasp``)
+changed nothing, since the rise came before the repair. The branches now
+tap only tree cells of drive 4 and up (dd4fe35). On the same placement the
+check then read 2.923 ns and a skew of 0.433 ns.
 
 3 Pins
 ======
@@ -57,6 +62,9 @@ one or two tracks, and changed the order of 16. The pins are now placed from
 DEF (a06c76e), and the check passes. With the pins fixed from the start,
 global placement also came out differently, and the global route ended with
 an overflow of 16 (Metal5 4, TopMetal1 5, Metal3 5) where spare-2 had 111.
+The layout that runs/overflow.rst left untried, full rail stacks where the
+upright tracks are free with the Metal5 stripes kept out of the crowded
+column, was not built into this spin. The power grid is release 1.2's.
 
 4 Spare-3
 =========
@@ -115,3 +123,15 @@ The power and drop include the spare cells, whose 330 flip-flops take the
 clock. The run left out the function checks (the RTL is release 1.2's),
 equivalence, DRC, LVS, antenna, clocks and the other project checks, which
 the release run makes.
+
+6 Density
+=========
+
+``make density`` ran the kit's density deck on spare-3's GDS apart from the
+record run. Every window rule passed. Global Metal3 density is 34.46%
+against the kit's 35% (33.3% on release 1.1) and
+TopMetal2 has none, both listed in signoff/pending::
+
+   PENDING M3.j: 1 marker(s)
+   PENDING TM2.c: 1 marker(s)
+   DENSITY OPEN: 9 rules in the report, 2 with markers, 0 failed
