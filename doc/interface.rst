@@ -299,8 +299,8 @@ accepted after it.
 =========  ===========  ====  ============  ===================================
 Address    Name         Type  Reset         Content
 =========  ===========  ====  ============  ===================================
-0x00       ID           RO    0x474D4501    Block identifier
-0x01       STATUS       RO    0x00000000    Activity flags, see 5.2
+0x00       ID           RO    0x474D4502    Block identifier, see 5.5
+0x01       STATUS       RO    0x00000000    Activity and error flags, see 5.2
 0x02       LAMBDA       P     32            [11:0] label disagreement penalty
 0x03       K_R          P     0x28          [7:0] threshold factor, 4 fraction bits
 0x04       T_MIN        P     4             [11:0] least residual threshold
@@ -332,6 +332,9 @@ other modes the write is ignored and not counted.
 5.2 STATUS
 ----------
 
+The bits of ``STATUS`` are listed in the following table. Bits 31:8 read
+as zero.
+
 =====  ===================================================================
 Bit    Meaning
 =====  ===================================================================
@@ -340,7 +343,20 @@ Bit    Meaning
 2      A parameter packet is waiting or in progress
 3      A label packet is waiting or in progress
 4      The histogram clear is running
+5      ``ERR_FRAME[15:0]`` is not zero (abandoned frames), from release 1.4
+6      ``ERR_FRAME[31:16]`` is not zero (stray beats), from release 1.4
+7      ``ERR_CONFIG`` is not zero (dropped writes), from release 1.4
 =====  ===================================================================
+
+Bits 7:5 are the error flags. Each is set at the edge at which its
+counter first counts and stays set until the next core reset, also while
+the counter is saturated. Because the counters only count up, a flag reads
+1 exactly while its counter is not zero. A read returns a flag and its
+counter with the same timing, by a configuration word (its status packet)
+and by the test port alike. A configuration read that follows an error's
+beat in stream order therefore sees the flag set, and one that comes
+before it sees the flag clear, unless an earlier error of the same kind set
+it. In release 1.3 and earlier bits 7:5 read as zero.
 
 5.3 BIST_FAIL bits
 ------------------
@@ -361,3 +377,19 @@ Address    Name         Type  Reset         Content
 
 Both are reset by ``tp_rst_n`` only. Other addresses from 0xF2 to 0xFF are
 unknown and end with ``tp_err`` = 1.
+
+5.5 Revisions
+-------------
+
+The low byte of ``ID`` is the block's revision, and bits 31:8 always read
+0x474D45. The values of each release are given in the following table.
+
+==================  ===========================  ===========================
+Register            Release 1.3 and earlier      Release 1.4 and later
+==================  ===========================  ===========================
+``ID``              0x474D4501, revision 1       0x474D4502, revision 2
+``STATUS[7:5]``     zero                         error flags, see 5.2
+==================  ===========================  ===========================
+
+Release 1.4 is a change in the metal layers of release 1.3, and every
+other register, port and packet is the same in both revisions.

@@ -300,6 +300,21 @@ runs 4 x 39 multiplications on one pipelined multiplier and overlaps layer
 layers. The workload run's ``FIGURE frame_latency_cycles`` measures the
 total.
 
+3.4 Error flags
+---------------
+
+From release 1.4 on, ``STATUS`` bits 5, 6 and 7 show whether abandoned
+frames, stray beats or dropped configuration writes have been counted since
+the core reset, so that a host sees any of them in one read. Each flag is
+set by the event that makes its counter count and is cleared only by the
+core reset, so it reads 1 exactly while ``ERR_FRAME[15:0]``,
+``ERR_FRAME[31:16]`` or ``ERR_CONFIG`` is not zero, saturated or not. The
+flags are held beside the counters in the register file and read with the
+same timing on both read paths. Release 1.4 identifies itself by revision 2
+in the low byte of ``ID``, which reads 0x474D4502. Release 1.3 and earlier
+read revision 1 (0x474D4501) and bits 7:5 as zero. The interface document
+gives the bits and their timing (Registers, STATUS and Revisions).
+
 4 Resets and modes
 ==================
 

@@ -3,6 +3,7 @@
 # gme_model.py   Bit-exact transaction-level model of gme
 # =============================================================================
 
+import argparse
 import sys
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -55,10 +56,19 @@ BIST_CTRL  = 0x30
 BIST_FAIL  = 0x31
 BIST_STATE = 0x32
 
+# The low byte of ID is the block's revision: 1 up to release 1.3, 2 from
+# release 1.4, which adds the error flags in STATUS bits 7:5.
+ID_BASE        = 0x474D4500
+REVISIONS      = (1, 2)
+FLAGS_REVISION = 2
+FLAG_ABANDON   = 5
+FLAG_STRAY     = 6
+FLAG_DROPPED   = 7
+
 # address: (name, type, reset, mask)
 REGISTERS = {
     ID:         ("ID",         "RO", 0x474D4501, 0xFFFFFFFF),
-    STATUS:     ("STATUS",     "RO", 0,          0x0000001F),
+    STATUS:     ("STATUS",     "RO", 0,          0x000000FF),
     LAMBDA:     ("LAMBDA",     "P",  32,         0x00000FFF),
     K_R:        ("K_R",        "P",  0x28,       0x000000FF),
     T_MIN:      ("T_MIN",      "P",  4,          0x00000FFF),
@@ -78,6 +88,7 @@ for _index in range(6 * LAYERS):
     REGISTERS[MODEL + _index] = (f"MODEL{_index}", "P", 0, 0xFFFF)
 
 # These change with the timing of the block, so the model cannot answer them.
+# STATUS bits 7:5 follow the error counters, but bits 4:0 depend on timing.
 TIMED = {STATUS, FRAMES, BIST_FAIL, BIST_STATE}
 
 COUNTER_MAX = 0xFFFF
@@ -471,11 +482,15 @@ def status_word(data, tag, address, status):
 
 class Gme:
 
-    def __init__(self):
+    def __init__(self, revision=1):
+        if revision not in REVISIONS:
+            raise ModelError(f"revision {revision} is not one of {REVISIONS}")
+        self.revision = revision
         self.reset()
 
     def reset(self):
         self.registers = {address: entry[2] for address, entry in REGISTERS.items()}
+        self.registers[ID] = ID_BASE | self.revision
         self.abandoned = 0
         self.stray     = 0
         self.dropped   = 0
@@ -545,6 +560,13 @@ class Gme:
 
     def error_frame(self):
         return self.stray << 16 | self.abandoned
+
+    # STATUS bits 7:5 after the beats so far, in stream order
+    def error_flags(self):
+        if self.revision < FLAGS_REVISION:
+            return 0
+        return (bool(self.abandoned) << FLAG_ABANDON | bool(self.stray) << FLAG_STRAY
+                | bool(self.dropped) << FLAG_DROPPED)
 
     # A header can load as late as the seed of the next frame, which waits
     # for it, so the block has not yet taken the first-pair beat that
@@ -624,16 +646,20 @@ def summary(block):
             lines.append(f"  pass {index + 1} inliers {shown}")
     lines.append(f"status replies {len(block.status)}, "
                  f"exponents seen {exponent_seen[0]} to {exponent_seen[1]}")
+    if block.revision >= FLAGS_REVISION:
+        lines.append(f"revision {block.revision}, STATUS error flags {block.error_flags():08x} "
+                     f"at the end of the stream")
     lines.append("solver " + ", ".join(f"{name} {count}" for name, count in solver_paths.items()))
     return "\n".join(lines)
 
 
-def main(arguments):
-    if len(arguments) != 1:
-        print("usage: gme_model.py CASE_FOLDER", file=sys.stderr)
-        return 2
-    folder = Path(arguments[0])
-    block  = Gme().run(read_north(folder / "north.hex"))
+def main():
+    parser = argparse.ArgumentParser(description="Run the gme model on a case folder.")
+    parser.add_argument("--revision", type=int, default=1, choices=REVISIONS)
+    parser.add_argument("folder", type=Path)
+    arguments = parser.parse_args()
+    folder = arguments.folder
+    block  = Gme(arguments.revision).run(read_north(folder / "north.hex"))
     print(summary(block))
 
     failures = 0
@@ -647,4 +673,4 @@ def main(arguments):
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv[1:]))
+    sys.exit(main())
