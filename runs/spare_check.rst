@@ -155,3 +155,185 @@ The legalized and the routed layout have not been checked yet. On the
 routed DEF the flip-flops' clock pins must be on nets driven by the clock
 tree's buffers, which this DEF, taken before clock tree synthesis, cannot
 show.
+
+6 Used spares
+=============
+
+A metal-only ECO on release 1.3 connects some spare cells and lists them in
+``spares_used.csv``, with the header ``instance,master,cluster,pin,net`` and
+one row for every pin of every used spare. The row gives the net of that pin
+in the final layout, and an empty net leaves the pin open. Given the list
+with ``--spares-used``, the check holds the used spares to the list and
+every other spare to the rules of section 1::
+
+   python3 scripts/check_floorplan.py --def 6_final.def --config flow/config.mk --spares-used spares_used.csv
+
+The rules for a used spare are given in the next table.
+
+=================  ==========================================================
+Item               Rule
+=================  ==========================================================
+Instance           in the DEF, named ``spare_``, of the listed master and cluster
+Pins               every signal pin of the master listed, none twice
+Nets               every pin on exactly its listed net, open where none is listed
+Placement          ``FIXED``
+Outputs            a listed net has at least one load
+Flip-flop clock    on a net of the clock tree, reached from ``clk`` through buffers, inverters and clock gates that are not spares
+Flip-flop reset    on a driven net that is not driven by a tie cell
+Scan               in no chain
+=================  ==========================================================
+
+Every spare is still counted for the cluster content and for reach, used
+ones included, because the ECO adds and removes no cell. The check prints
+the free spares of each type as a note. A tie net can lose any number of
+loads. Without the option the check gave the same lines as before, word for
+word, on release 1.3's placed and routed DEF, and passed on both.
+
+6.1 ECO on a copy
+-----------------
+
+No ECO had written a list yet, so the option was run on a copy of release
+1.3's routed DEF with the connections of five spares changed in its NETS
+section. The routing was left as it was, because the check reads only the
+connections. The next table gives the spares used.
+
+========================  ======================================================
+Spare                     Connections
+========================  ======================================================
+``spare_g012_dfrbp_1_0``  D on the Q net of the scan flip-flop ``g_label_buffer[1].g_label[2].u_label.bist_in_range_q[0]``, RESET_B on that flip-flop's reset net, Q to a new net with one load, Q_N open, CLK on ``clknet_leaf_803_clk`` as before
+``spare_g012_mux2_1_0``   A0, A1 and S on three signal nets, X to a new net with one load
+``spare_g012_nand3_1_0``  A, B and C on three signal nets, Y to a new net with one load
+``spare_g012_nor2_1_0``   A on a signal net, B left on ``spare_g012_tie_1``, Y to a new net with one load
+``spare_c000_a21o_1_0``   A1, A2 and B1 on three signal nets, X to a new net with one load
+========================  ======================================================
+
+The first three cells took all eight loads of ``spare_g012_tie_0``, which
+was left with none. With the list written from the copy, every check
+passed. The new lines were these::
+
+   ok    every line of the used-spare list read (20 rows, 0 not)
+   ok    every used spare a spare cell of the DEF (5 used, 0 not)
+   ok    every used spare of its listed master and cluster (0 not)
+   ok    every pin of every used spare listed once (0 not)
+   ok    every listed pin on exactly its listed net (0 not)
+   ok    every connected output of a used spare drives a load (0 not)
+   ok    every used spare flip-flop clocked from the clock tree (1 used, 0 not)
+   ok    every used spare flip-flop reset from a driven net that is not a tie net (1 used, 0 not)
+   note  used spares 1 a21o_1, 1 dfrbp_1, 1 mux2_1, 1 nand3_1, 1 nor2_1
+   note  free spares 95 a21o_1, 165 a21oi_1, 342 buf_2, 329 dfrbp_1, 330 inv_2, 188 mux2_1, 330 nand2_1, 12 nand2b_1, 164 nand3_1, 12 nand3b_1, 341 nor2_1, 177 nor3_1, 12 nor4_1, 165 o21ai_1
+   ok    every unlisted spare input on a tie net of its own cluster (5642 inputs, 0 not)
+   ok    every unlisted spare output open (2991 outputs, 0 loaded)
+
+Without the option the copy failed, as it must: 12 spare inputs were off
+their tie nets, 5 spare outputs were loaded, and one sample lost its small
+change within 100 um because used spares no longer counted.
+
+6.2 Chains through a used flip-flop
+-----------------------------------
+
+The chain tracing followed every spare flip-flop back from its D pin. The
+used flip-flop takes its D from a chain flip-flop's Q, so it was taken for
+the next member of that chain, which then forked. A plain flip-flop is now
+followed only where it feeds a scan input or a ``scan_out`` port, which is
+what a splice does. The next table gives the chain checks on the copy
+before and after the change.
+
+=====================================  ==============  ==============
+Check                                  Before          After
+=====================================  ==============  ==============
+no flip-flop feeds two scan inputs     1 fork          none
+chain 0 ends at ``scan_out[0]``        1,389 members   1,410 members
+every scan flip-flop in one chain      22,525          22,546
+chains balanced within one flip-flop   1,389 to 1,410  1,409 to 1,410
+no spare flip-flop in a scan chain     1 in a chain    none
+=====================================  ==============  ==============
+
+On release 1.3 itself the spare D pins are tied, so the chains come out as
+before.
+
+6.3 Failing inputs
+------------------
+
+Each check was run once on an edited copy of the DEF or of the list. The
+copies were made by a short script and then removed. Where the DEF was
+edited, the list was written again from that copy, so that only the rule
+under test could fail. The next table lists the edits.
+
+================  ===========================================================
+Copy              Edit
+================  ===========================================================
+used_placed       DEF: ``spare_g012_nand3_1_0`` PLACED instead of FIXED
+output_no_load    DEF: the one load of ``spare_g012_nand3_1_0`` Y removed
+clock_tie         DEF: ``spare_g012_dfrbp_1_0`` CLK moved to ``spare_g012_tie_1``
+clock_signal      DEF: ``spare_g012_dfrbp_1_0`` CLK moved to a signal net
+clock_buffered    DEF: ``spare_g012_dfrbp_1_0`` CLK moved behind ``spare_g012_buf_2_0``, which is driven from ``clknet_leaf_803_clk`` and listed
+reset_tie         DEF: ``spare_g012_dfrbp_1_0`` RESET_B moved to ``spare_g012_tie_1``
+reset_open        DEF: ``spare_g012_dfrbp_1_0`` RESET_B disconnected
+splice            DEF: SCD of the chain's next flip-flop, ``g_label_buffer[1].g_label[0].u_label.bist_fail``, moved to the used flip-flop's Q net
+unlisted_input    DEF: ``spare_g012_nand2_1_0`` pin A, not listed, moved to a signal net
+unlisted_output   DEF: ``spare_g012_inv_2_0`` Y, not listed, given a load
+unlisted_placed   DEF: ``spare_g012_nand2_1_0``, not listed, PLACED instead of FIXED
+missing_file      list: a path that does not exist
+bad_header        list: last column of the header named ``nets``
+short_line        list: line 4 cut to four fields
+not_in_def        list: ``spare_g012_nor2_1_0`` named ``spare_g012_nor2_1_7``
+not_spare         list: a row added for the functional cell ``g_lane[0].u_lane._28956_``
+wrong_master      list: ``spare_g012_nand3_1_0`` given as ``sg13g2_nand3b_1``
+wrong_cluster     list: ``spare_c000_a21o_1_0`` given in ``spare_c001``
+pin_missing       list: row of ``spare_g012_dfrbp_1_0`` Q_N removed
+pin_twice         list: row of ``spare_g012_mux2_1_0`` X repeated
+pin_unknown       list: a row added for pin D of ``spare_g012_nand3_1_0``
+net_wrong         list: ``spare_g012_mux2_1_0`` S given on another signal net
+net_open          list: ``spare_g012_nor2_1_0`` Y given open
+spare_omitted     list: every row of ``spare_g012_nor2_1_0`` removed
+================  ===========================================================
+
+Every copy was checked with ``--spares-used``. Its failures were these, and
+every other check passed::
+
+   used_placed       FAIL  every spare cell fixed (1 not, first spare_g012_nand3_1_0 PLACED)
+   output_no_load    FAIL  every connected output of a used spare drives a load (1 not, first spare_g012_nand3_1_0/Y on eco_spare_2)
+   clock_tie         FAIL  every used spare flip-flop clocked from the clock tree (1 used, 1 not, first spare_g012_dfrbp_1_0/CLK on spare_g012_tie_1)
+   clock_signal      FAIL  every used spare flip-flop clocked from the clock tree (1 used, 1 not, first spare_g012_dfrbp_1_0/CLK on g_lane[0].u_lane._13687_)
+   clock_buffered    FAIL  every used spare flip-flop clocked from the clock tree (1 used, 1 not, first spare_g012_dfrbp_1_0/CLK on eco_spare_clock)
+   reset_tie         FAIL  every used spare flip-flop reset from a driven net that is not a tie net (1 used, 1 not, first spare_g012_dfrbp_1_0/RESET_B on spare_g012_tie_1)
+   reset_open        FAIL  every used spare flip-flop reset from a driven net that is not a tie net (1 used, 1 not, first spare_g012_dfrbp_1_0/RESET_B on None)
+   splice            FAIL  every scan flip-flop in one chain (22547 of 22546)
+                     FAIL  chains balanced within one flip-flop (1409 to 1411)
+                     FAIL  no spare flip-flop in a scan chain (330 spare, 1 in a chain, first spare_g012_dfrbp_1_0)
+   unlisted_input    FAIL  every unlisted spare input on a tie net of its own cluster (5642 inputs, 1 not, first spare_g012_nand2_1_0/A on g_lane[0].u_lane._13685_)
+   unlisted_output   FAIL  every unlisted spare output open (2991 outputs, 1 loaded, first spare_g012_inv_2_0/Y on eco_spare_unlisted)
+   unlisted_placed   FAIL  every spare cell fixed (1 not, first spare_g012_nand2_1_0 PLACED)
+   missing_file      FAIL  used-spare list .../none.csv read (No such file or directory)
+                     FAIL  every unlisted spare input on a tie net of its own cluster (5655 inputs, 12 not, first spare_c000_a21o_1_0/A1 on u_ctrl._040_)
+                     FAIL  every unlisted spare output open (2997 outputs, 5 loaded, first spare_c000_a21o_1_0/X on eco_spare_4)
+   bad_header        FAIL  every line of the used-spare list read (20 rows, 1 not, first line 1 not the header instance,master,cluster,pin,net)
+   short_line        FAIL  every line of the used-spare list read (19 rows, 1 not, first line 4)
+                     FAIL  every pin of every used spare listed once (1 not, first spare_g012_dfrbp_1_0/Q missing)
+   not_in_def        FAIL  every used spare a spare cell of the DEF (5 used, 1 not, first spare_g012_nor2_1_7 not in the DEF)
+                     FAIL  every unlisted spare input on a tie net of its own cluster (5644 inputs, 1 not, first spare_g012_nor2_1_0/A on u_bist._001_)
+                     FAIL  every unlisted spare output open (2992 outputs, 1 loaded, first spare_g012_nor2_1_0/Y on eco_spare_3)
+   not_spare         FAIL  every used spare a spare cell of the DEF (6 used, 1 not, first g_lane[0].u_lane._28956_ not a spare)
+   wrong_master      FAIL  every used spare of its listed master and cluster (1 not, first spare_g012_nand3_1_0 sg13g2_nand3_1 in spare_g012, listed sg13g2_nand3b_1 in spare_g012)
+   wrong_cluster     FAIL  every used spare of its listed master and cluster (1 not, first spare_c000_a21o_1_0 sg13g2_a21o_1 in spare_c000, listed sg13g2_a21o_1 in spare_c001)
+   pin_missing       FAIL  every pin of every used spare listed once (1 not, first spare_g012_dfrbp_1_0/Q_N missing)
+   pin_twice         FAIL  every pin of every used spare listed once (1 not, first spare_g012_mux2_1_0/X twice)
+   pin_unknown       FAIL  every pin of every used spare listed once (1 not, first spare_g012_nand3_1_0/D not a pin of sg13g2_nand3_1)
+   net_wrong         FAIL  every listed pin on exactly its listed net (1 not, first spare_g012_mux2_1_0/S on g_label_buffer[1].g_label[0].u_label._058_, listed g_lane[0].u_lane._13684_)
+   net_open          FAIL  every listed pin on exactly its listed net (1 not, first spare_g012_nor2_1_0/Y on eco_spare_3, listed None)
+   spare_omitted     FAIL  every unlisted spare input on a tie net of its own cluster (5644 inputs, 1 not, first spare_g012_nor2_1_0/A on u_bist._001_)
+                     FAIL  every unlisted spare output open (2992 outputs, 1 loaded, first spare_g012_nor2_1_0/Y on eco_spare_3)
+
+A missing list fails, and the check then holds every spare to the rules of
+release 1.3. A spare that the ECO used but left out of the list, or listed
+under a wrong name, fails those rules too.
+
+6.4 Not checked
+---------------
+
+The check reads one DEF, so it cannot see the clock net that a used
+flip-flop had in release 1.3. A copy whose used flip-flop had its CLK moved
+from ``clknet_leaf_803_clk`` to ``clknet_leaf_802_clk``, another leaf of the
+tree, passed. Only a move off the tree, onto a tie net or behind a spare
+fails. No list from the ECO itself has been checked, and the option has been
+run on copies of the routed DEF only.

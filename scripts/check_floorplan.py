@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import csv
 import math
 import os
 import re
@@ -57,6 +58,10 @@ SPARE_CLUSTERS = {
 CONTROL_CLUSTERS = 12
 TIE_CELL = "sg13g2_tielo"
 TIE_PIN = "L_LO"
+TIE_CELLS = re.compile(r"sg13g2_tie")
+TREE_CELLS = re.compile(r"sg13g2_(buf|inv|s?lgcp)_")
+CLOCK_PORT = "clk"
+USED_COLUMNS = ["instance", "master", "cluster", "pin", "net"]
 TIE_FANOUT = 8
 SPARE_REACH_UM = 100.0
 SPARE_CLEAR_UM = 45.0
@@ -137,6 +142,30 @@ def make_variables(path):
     for match in re.finditer(r"^(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)$", text, re.M):
         variables[match.group(1)] = match.group(2).strip()
     return variables
+
+
+def read_used(path):
+    """Used spares of an ECO by instance, and the lines that could not be
+    read."""
+    used = {}
+    unread = []
+    with open(path, newline="") as handle:
+        rows = csv.reader(handle)
+        if next(rows, None) != USED_COLUMNS:
+            unread.append(f"line 1 not the header {','.join(USED_COLUMNS)}")
+        for row in rows:
+            fields = [field.strip().replace("\\", "") for field in row]
+            if len(fields) != len(USED_COLUMNS) or not all(fields[:4]):
+                unread.append(f"line {rows.line_num}")
+                continue
+            instance, master, cluster, pin, net = fields
+            entry = used.setdefault(instance, {"masters": set(), "clusters": set(), "pins": {}, "twice": []})
+            entry["masters"].add(master)
+            entry["clusters"].add(cluster)
+            if pin in entry["pins"]:
+                entry["twice"].append(pin)
+            entry["pins"][pin] = net or None
+    return used, unread
 
 
 def sections(text):
@@ -256,8 +285,9 @@ FIRST_STAGE = re.compile(r"_sync\.stage_q")
 def scan_chains(design, scan_flops, plain_flops=()):
     """Chains from the scan_in ports, through buffers and delay cells, or
     None when no scan input is fed by another flip-flop or a port yet.
-    Plain flip-flops are followed from their D pin, so that one spliced into
-    a chain shows up as a member."""
+    A plain flip-flop that feeds a scan input or a scan_out port is followed
+    from its D pin, so that one spliced into a chain shows up as a member and
+    one that only takes a chain flip-flop's output does not."""
     flops = set(scan_flops) | set(plain_flops)
     masters = {item["name"]: item["master"] for item in design["components"]}
     driver = {}
@@ -282,7 +312,18 @@ def scan_chains(design, scan_flops, plain_flops=()):
             seen += 1
         return None
 
-    previous = {flop: source(pin_net.get((flop, "SCD" if flop in scan_flops else "D"))) for flop in flops}
+    previous = {flop: source(pin_net.get((flop, "SCD"))) for flop in scan_flops}
+    ends = {}
+    for (inst, pin), net in pin_net.items():
+        if inst == "PIN" and (port := re.match(r"scan_out\[(\d+)\]$", pin)):
+            ends[int(port.group(1))] = source(net)
+    pending = list(set(previous.values()) | set(ends.values()))
+    while pending:
+        flop = pending.pop()
+        if flop in plain_flops and flop not in previous:
+            previous[flop] = source(pin_net.get((flop, "D")))
+            pending.append(previous[flop])
+
     if not any(value not in (None, flop) for flop, value in previous.items()):
         return None
     following = {}
@@ -301,9 +342,7 @@ def scan_chains(design, scan_flops, plain_flops=()):
         while node is not None and len(members) <= len(flops):
             members.append(node)
             node = following.get(node)
-        out_net = next((net for net, connections in design["nets"].items()
-                        if ("PIN", f"scan_out[{index}]") in connections), None)
-        chains[index] = {"members": members, "end": source(out_net) if out_net else None}
+        chains[index] = {"members": members, "end": ends.get(index)}
     return {"chains": chains, "forks": forks,
             "unlinked": sorted(flop for flop, value in previous.items()
                                if value in (None, flop) and flop in scan_flops)}
@@ -363,7 +402,7 @@ def spare_cells(design, sizes, pins):
             if pin == TIE_PIN and masters.get(inst) == TIE_CELL and inst.startswith(SPARE_PREFIX):
                 match = SPARE_NAME.match(inst)
                 loads = [member for member in design["nets"][net] if member != (inst, pin)]
-                ties[net] = {"cluster": match.group(1) if match else inst, "loads": loads}
+                ties[net] = {"cluster": match.group(1) if match else inst, "cell": inst, "loads": loads}
 
     cells = []
     for item in design["components"]:
@@ -377,6 +416,9 @@ def spare_cells(design, sizes, pins):
         cell["named"] = bool(match) and item["master"] == "sg13g2_" + match.group(3)
         cell["box"] = cell_box(item, sizes) if item["x"] is not None and item["master"] in sizes else None
         directions = pins.get(item["master"], {})
+        cell["nets"] = {pin: pin_net.get((name, pin)) for pin in directions}
+        cell["sources"] = {pin: [f"port {source}" if inst == "PIN" else masters.get(inst, inst)
+                                 for inst, source in drivers.get(net, [])] for pin, net in cell["nets"].items()}
         cell["inputs"] = [(pin, pin_net.get((name, pin))) for pin, direction in sorted(directions.items())
                           if direction == "INPUT" and pin != "CLK"]
         cell["outputs"] = []
@@ -386,8 +428,7 @@ def spare_cells(design, sizes, pins):
                 loads = len(design["nets"][net]) - 1 if net else 0
                 cell["outputs"].append((pin, net, loads))
         cell["clock"] = pin_net.get((name, "CLK")) if "CLK" in directions else None
-        cell["clock_sources"] = [f"port {pin}" if inst == "PIN" else masters.get(inst, inst)
-                                 for inst, pin in drivers.get(cell["clock"], [])]
+        cell["clock_sources"] = cell["sources"].get("CLK", [])
         cell["tied"] = all(net in ties for _, net in cell["inputs"])
         cell["open"] = all(loads == 0 for _, _, loads in cell["outputs"])
         cell["clocked"] = ("CLK" not in directions
@@ -395,6 +436,26 @@ def spare_cells(design, sizes, pins):
         cell["unused"] = item["master"] != TIE_CELL and cell["tied"] and cell["open"] and cell["clocked"]
         cells.append(cell)
     return cells, ties
+
+
+def clock_tree(design, pins):
+    """Nets reached from the clock port through buffers, inverters and clock
+    gates other than spare cells."""
+    masters = {item["name"]: item["master"] for item in design["components"]}
+    pin_net = {member: net for net, members in design["nets"].items() for member in members}
+    tree = {net for net, members in design["nets"].items() if ("PIN", CLOCK_PORT) in members}
+    pending = list(tree)
+    while pending:
+        for inst, pin in design["nets"][pending.pop()]:
+            master = masters.get(inst, "")
+            if pin not in ("A", "CLK") or not TREE_CELLS.match(master) or inst.startswith(SPARE_PREFIX):
+                continue
+            for output, direction in pins.get(master, {}).items():
+                net = pin_net.get((inst, output))
+                if direction == "OUTPUT" and net and net not in tree:
+                    tree.add(net)
+                    pending.append(net)
+    return tree
 
 
 def planned_cells(kind, pins):
@@ -458,7 +519,7 @@ class ClusterIndex:
 
 
 def spares_within(x, y, reach, index, members, whole_clusters=False):
-    """Unused spare cells by type whose box, or whose cluster's box, lies
+    """Counted spare cells by type whose box, or whose cluster's box, lies
     within reach of a point."""
     counts = {}
     for cluster in index.near(x, y, int(reach // 100) + 1):
@@ -468,17 +529,17 @@ def spares_within(x, y, reach, index, members, whole_clusters=False):
         whole = whole_clusters or math.hypot(max(abs(x - box[0]), abs(x - box[2])),
                                              max(abs(y - box[1]), abs(y - box[3]))) <= reach
         for cell in members[cluster]:
-            if cell["unused"] and (whole or box_distance(x, y, cell["box"]) <= reach):
+            if cell["counted"] and (whole or box_distance(x, y, cell["box"]) <= reach):
                 counts[cell["master"]] = counts.get(cell["master"], 0) + 1
     return counts
 
 
 def need_radius(x, y, need, index, members):
-    """Smallest distance from a point within which unused spares hold a need."""
+    """Smallest distance from a point within which counted spares hold a need."""
     distances = {master: [] for master in need}
     for cluster in index.boxes:
         for cell in members[cluster]:
-            if cell["unused"] and cell["master"] in distances:
+            if cell["counted"] and cell["master"] in distances:
                 distances[cell["master"]].append(box_distance(x, y, cell["box"]))
     radius = 0.0
     for master, count in need.items():
@@ -495,7 +556,58 @@ def first_of(names):
     return f", first {names[0]}" if names else ""
 
 
-def check_spares(check, design, sizes, pins, keep_outs):
+def check_used(check, design, cells, pins, used, unread):
+    rows = sum(len(entry["pins"]) + len(entry["twice"]) for entry in used.values())
+    check(not unread, f"every line of the used-spare list read ({rows} rows, {len(unread)} not{first_of(unread)})")
+
+    # Instances
+    spares = {cell["name"]: cell for cell in cells}
+    components = {item["name"] for item in design["components"]}
+    strangers = [f"{name} {'not a spare' if name in components else 'not in the DEF'}"
+                 for name in sorted(used) if name not in spares]
+    check(not strangers, f"every used spare a spare cell of the DEF ({len(used)} used, "
+                         f"{len(strangers)} not{first_of(strangers)})")
+    found = [(spares[name], entry) for name, entry in sorted(used.items()) if name in spares]
+    wrong = [f"{cell['name']} {cell['master']} in {cell['cluster']}, listed "
+             f"{' '.join(sorted(entry['masters']))} in {' '.join(sorted(entry['clusters']))}"
+             for cell, entry in found if entry["masters"] != {cell["master"]} or entry["clusters"] != {cell["cluster"]}]
+    check(not wrong, f"every used spare of its listed master and cluster ({len(wrong)} not{first_of(wrong)})")
+
+    # Pins and nets
+    listing = []
+    for cell, entry in found:
+        listing += [f"{cell['name']}/{pin} missing" for pin in sorted(set(cell["nets"]) - set(entry["pins"]))]
+        listing += [f"{cell['name']}/{pin} not a pin of {cell['master']}"
+                    for pin in sorted(set(entry["pins"]) - set(cell["nets"]))]
+        listing += [f"{cell['name']}/{pin} twice" for pin in entry["twice"]]
+    check(not listing, f"every pin of every used spare listed once ({len(listing)} not{first_of(listing)})")
+    moved = [f"{cell['name']}/{pin} on {cell['nets'][pin]}, listed {net}" for cell, entry in found
+             for pin, net in sorted(entry["pins"].items()) if pin in cell["nets"] and cell["nets"][pin] != net]
+    check(not moved, f"every listed pin on exactly its listed net ({len(moved)} not{first_of(moved)})")
+    idle = [f"{cell['name']}/{pin} on {net}" for cell, entry in found
+            for pin, net, loads in cell["outputs"] if net and entry["pins"].get(pin) == net and not loads]
+    check(not idle, f"every connected output of a used spare drives a load ({len(idle)} not{first_of(idle)})")
+
+    # Flip-flops
+    tree = clock_tree(design, pins)
+    flops = [cell for cell, _ in found if "CLK" in cell["nets"]]
+    unclocked = [f"{cell['name']}/CLK on {cell['clock']}" for cell in flops if cell["clock"] not in tree]
+    check(not unclocked, f"every used spare flip-flop clocked from the clock tree ({len(flops)} used, "
+                         f"{len(unclocked)} not{first_of(unclocked)})")
+    held = [f"{cell['name']}/RESET_B on {cell['nets'].get('RESET_B')}" for cell in flops
+            if not cell["sources"].get("RESET_B")
+            or any(TIE_CELLS.match(source) for source in cell["sources"]["RESET_B"])]
+    check(not held, f"every used spare flip-flop reset from a driven net that is not a tie net "
+                    f"({len(flops)} used, {len(held)} not{first_of(held)})")
+
+    total = {}
+    for cell, _ in found:
+        total[cell["master"]] = total.get(cell["master"], 0) + 1
+    print("note  used spares " + (", ".join(f"{count} {master[7:]}" for master, count in sorted(total.items()))
+                                  or "none"))
+
+
+def check_spares(check, design, sizes, pins, keep_outs, used=None, unread=()):
     cells, ties = spare_cells(design, sizes, pins)
     check(bool(cells), f"spare cells present ({len(cells)})")
     if not cells:
@@ -539,24 +651,40 @@ def check_spares(check, design, sizes, pins, keep_outs):
     loose = [f"{cell['name']} {cell['status']}" for cell in cells if cell["status"] != "FIXED"]
     check(not loose, f"every spare cell fixed ({len(loose)} not{first_of(loose)})")
 
+    # Used spares
+    spare = "spare"
+    unlisted = cells
+    if used is not None:
+        check_used(check, design, cells, pins, used, unread)
+        spare = "unlisted spare"
+        unlisted = [cell for cell in cells if cell["name"] not in used]
+        available = {}
+        for cell in unlisted:
+            if cell["unused"]:
+                available[cell["master"]] = available.get(cell["master"], 0) + 1
+        print("note  free spares " + ", ".join(f"{count} {master[7:]}"
+                                               for master, count in sorted(available.items())))
+
     # Connections
-    inputs = [(cell["name"], pin, net) for cell in cells for pin, net in cell["inputs"]]
-    untied = [f"{cell['name']}/{pin} on {net}" for cell in cells for pin, net in cell["inputs"]
+    inputs = [(cell["name"], pin, net) for cell in unlisted for pin, net in cell["inputs"]]
+    untied = [f"{cell['name']}/{pin} on {net}" for cell in unlisted for pin, net in cell["inputs"]
               if net not in ties or ties[net]["cluster"] != cell["cluster"]]
-    check(not untied, f"every spare input on a tie net of its own cluster ({len(inputs)} inputs, "
+    check(not untied, f"every {spare} input on a tie net of its own cluster ({len(inputs)} inputs, "
                       f"{len(untied)} not{first_of(untied)})")
     crowded = [f"{net} with {len(tie['loads'])}" for net, tie in sorted(ties.items()) if len(tie["loads"]) > TIE_FANOUT]
     check(not crowded, f"every tie net loads at most {TIE_FANOUT} inputs ({len(ties)} nets, "
                        f"{len(crowded)} more{first_of(crowded)})")
     strangers = [f"{inst}/{pin} on {net}" for net, tie in sorted(ties.items()) for inst, pin in tie["loads"]
-                 if not (SPARE_NAME.match(inst) and SPARE_NAME.match(inst).group(1) == tie["cluster"])]
+                 if tie["cell"] not in (used or {})
+                 and not (SPARE_NAME.match(inst) and SPARE_NAME.match(inst).group(1) == tie["cluster"])]
     check(not strangers,
           f"every tie net loads only its own cluster's spare cells ({len(strangers)} not{first_of(strangers)})")
-    outputs = [(cell["name"], pin) for cell in cells if cell["master"] != TIE_CELL for pin, _, _ in cell["outputs"]]
-    loaded = [f"{cell['name']}/{pin} on {net}" for cell in cells if cell["master"] != TIE_CELL
+    outputs = [(cell["name"], pin) for cell in unlisted if cell["master"] != TIE_CELL
+               for pin, _, _ in cell["outputs"]]
+    loaded = [f"{cell['name']}/{pin} on {net}" for cell in unlisted if cell["master"] != TIE_CELL
               for pin, net, loads in cell["outputs"] if loads]
-    check(not loaded, f"every spare output open ({len(outputs)} outputs, {len(loaded)} loaded{first_of(loaded)})")
-    flops = [cell for cell in cells if "CLK" in pins.get(cell["master"], {})]
+    check(not loaded, f"every {spare} output open ({len(outputs)} outputs, {len(loaded)} loaded{first_of(loaded)})")
+    flops = [cell for cell in unlisted if "CLK" in pins.get(cell["master"], {})]
     unclocked = [f"{cell['name']}/CLK on {cell['clock']}" for cell in flops if not cell["clocked"]]
     clock_nets = {cell["clock"] for cell in flops if cell["clocked"]}
     sources = {}
@@ -568,7 +696,7 @@ def check_spares(check, design, sizes, pins, keep_outs):
                           for source, nets in sorted(sources.items()))
     nets = f"{len(clock_nets)} net{'' if len(clock_nets) == 1 else 's'}"
     check(bool(flops) and not unclocked,
-          f"every spare flip-flop clocked from a driven net that is not a tie net ({len(flops)} clock pins on {nets} "
+          f"every {spare} flip-flop clocked from a driven net that is not a tie net ({len(flops)} clock pins on {nets} "
           f"driven by {driven_by or 'nothing'}, {len(unclocked)} not{first_of(unclocked)})")
 
     # Reach of the general clusters
@@ -597,6 +725,12 @@ def check_spares(check, design, sizes, pins, keep_outs):
         print("note  farthest row sample from a general cluster over all row area "
               "{:.1f} um at {:.1f} {:.1f} um".format(farthest_all[0], *farthest_all[1]))
 
+    # Once an ECO lists its spares, the reach below counts every spare, used
+    # ones included, because the clusters keep every cell of the plan.
+    counted = "unused spares" if used is None else "spares"
+    for cell in cells:
+        cell["counted"] = cell["unused"] if used is None else cell["master"] != TIE_CELL
+
     # Changes the spares must hold
     registers = [item for item in design["components"] if item["name"].startswith(OUTPUT_REGISTER)
                  and "CLK" in pins.get(item["master"], {}) and item["x"] is not None]
@@ -607,7 +741,7 @@ def check_spares(check, design, sizes, pins, keep_outs):
         centre_y = sum(item["y"] for item in registers) / len(registers)
         counts = spares_within(centre_x, centre_y, OUTPUT_NEED_UM, all_index, members)
         met = all(counts.get(master, 0) >= count for master, count in OUTPUT_NEED.items())
-        check(met, f"unused spares within {OUTPUT_NEED_UM:g} um of the output register's centre "
+        check(met, f"{counted} within {OUTPUT_NEED_UM:g} um of the output register's centre "
                    f"({centre_x:.1f} {centre_y:.1f} um) hold release 1.2's change ({need_text(counts, OUTPUT_NEED)})")
     else:
         check(False, f"output register {OUTPUT_REGISTER}* found")
@@ -644,6 +778,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lanes", default="4")
+    parser.add_argument("--spares-used", metavar="FILE", help="CSV of the spare pins an ECO connects")
     arguments = parser.parse_args()
 
     failures = []
@@ -800,7 +935,14 @@ def main():
     # Spare cells
     keep_outs = [[box[0] - SPARE_CLEAR_UM, box[1] - SPARE_CLEAR_UM, box[2] + SPARE_CLEAR_UM, box[3] + SPARE_CLEAR_UM]
                  for _, box in boxes]
-    check_spares(check, design, sizes, pins, keep_outs)
+    used, unread = None, []
+    if arguments.spares_used:
+        try:
+            used, unread = read_used(arguments.spares_used)
+        except (OSError, UnicodeError, csv.Error) as error:
+            check(False, f"used-spare list {arguments.spares_used} read ({getattr(error, 'strerror', None) or error})")
+            used = {}
+    check_spares(check, design, sizes, pins, keep_outs, used, unread)
 
     print(f"{len(failures)} of the checks failed" if failures else "floorplan targets met")
     return 1 if failures else 0
