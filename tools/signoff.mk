@@ -215,6 +215,12 @@ density:
 
 SIM_DIR = $(CHECK_DIR)/sim
 
+# Benches and plusargs of the sources under test; an ECO points them at its
+# patched copy.
+TB_DIR         ?= $(PROJECT_DIR)/tb
+BENCH_PLUSARGS ?=
+DESIGN_JSON    ?= design.json
+
 # Both netlists from reset in four states, with every control output known.
 RESET_X_NETLISTS ?= $(SYNTH_DIR)/gme.v $(ROUTED_NETLIST)
 
@@ -223,7 +229,7 @@ reset-x: synth routed-netlist
 	for netlist in $(RESET_X_NETLISTS); do \
 	  log=$(SIM_DIR)/reset_x_$$(basename $$netlist .v).log; \
 	  (cd $(PROJECT_DIR) && $(SIMULATOR) sim --top gme_reset_tb -nospecify --threads $(CHECK_THREADS) --seed 1 \
-	    $(SIM_MODELS) $$netlist tb/gme_reset_tb.sv) > $$log 2>&1; \
+	    $(SIM_MODELS) $$netlist $(TB_DIR)/gme_reset_tb.sv) > $$log 2>&1; \
 	  status=$$?; echo "$$netlist: $$(tail -n 1 $$log)"; \
 	  [ $$status -eq 0 ] && tail -n 1 $$log | grep -qx "RESET X PASS" || { head -n 20 $$log; exit 1; }; \
 	done
@@ -233,14 +239,14 @@ reset-x: synth routed-netlist
 # and for CI, so it runs here on the RTL, with the sources in design.json's
 # order, and beside the sign-off run in make signoff.
 LONG_BENCH_RUNS = err_saturation
-DESIGN_FILES    = $(shell cd $(PROJECT_DIR) && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+DESIGN_FILES    = $(shell cd $(PROJECT_DIR) && python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 define long_bench_check
 mkdir -p $(SIM_DIR); \
 for test in $(LONG_BENCH_RUNS); do \
   log=$(SIM_DIR)/$$test.log; \
   (cd $(PROJECT_DIR) && $(SIMULATOR) sim --top gme_tb -nospecify --threads 4 --seed 1 \
-    $(SIM_MODELS) $(DESIGN_FILES) tb/gme_tb.sv +test=$$test) > $$log 2>&1; \
+    $(SIM_MODELS) $(DESIGN_FILES) $(TB_DIR)/gme_tb.sv +test=$$test $(BENCH_PLUSARGS)) > $$log 2>&1; \
   status=$$?; echo "$$test: $$(tail -n 1 $$log)"; \
   [ $$status -eq 0 ] && tail -n 1 $$log | grep -qx "BENCH PASS" || exit 1; \
 done
@@ -256,6 +262,6 @@ BIST_PLUSARGS ?=
 netlist-bist: routed-netlist
 	mkdir -p $(SIM_DIR)
 	(cd $(PROJECT_DIR) && $(SIMULATOR) sim --top gme_tb -nospecify --threads $(CHECK_THREADS) --seed 1 \
-	  $(SIM_MODELS) $(ROUTED_NETLIST) tb/gme_tb.sv +test=bist $(BIST_PLUSARGS)) > $(SIM_DIR)/bist.log 2>&1; \
+	  $(SIM_MODELS) $(ROUTED_NETLIST) $(TB_DIR)/gme_tb.sv +test=bist $(BENCH_PLUSARGS) $(BIST_PLUSARGS)) > $(SIM_DIR)/bist.log 2>&1; \
 	status=$$?; tail -n 3 $(SIM_DIR)/bist.log; \
 	[ $$status -eq 0 ] && tail -n 1 $(SIM_DIR)/bist.log | grep -qx "BENCH PASS"

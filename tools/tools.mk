@@ -11,6 +11,7 @@ RTL_FILES   ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 # The stages from synthesis to routing write the variant base, which the
 # checks judge unless VARIANT names another.
 VARIANT     ?= base
+SPARES_USED ?=
 FLOW_DIR     = $(PROJECT_DIR)/build/flow/$(RUN)
 SYNTH_DIR    = $(FLOW_DIR)/synth
 BASE_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/gme/base
@@ -53,9 +54,11 @@ tools-check:
 # -----------------------------------------------------------------------------
 
 # A stamp changes only when the content of its inputs does, so a stage is
-# redone for a new input and not for a new date.
+# redone for a new input and not for a new date. The ECO's scripts are not
+# inputs of the layout that they start from.
 SYNTH_INPUTS  = $(RTL_FILES) $(PROJECT_DIR)/tools/synthesis.tcl $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
-LAYOUT_INPUTS = $(wildcard $(PROJECT_DIR)/flow/*.tcl) $(wildcard $(PROJECT_DIR)/flow/*.sdc) $(PROJECT_DIR)/flow/config.mk \
+LAYOUT_INPUTS = $(filter-out $(PROJECT_DIR)/flow/eco_%,$(wildcard $(PROJECT_DIR)/flow/*.tcl)) \
+                $(wildcard $(PROJECT_DIR)/flow/*.sdc) $(PROJECT_DIR)/flow/config.mk \
                 $(PROJECT_DIR)/flow/fill.json \
                 $(wildcard $(PROJECT_DIR)/constraints/*.sdc) $(PROJECT_DIR)/tools/tools.mk
 
@@ -159,7 +162,7 @@ check-floorplan: defs
 # The chains again on the routed layout, after hold repair and the router.
 check-chains: finish
 	cd $(PROJECT_DIR) && python3 scripts/check_floorplan.py --def $(RESULTS_DIR)/6_final.def \
-	  --config flow/config.mk --lanes $(LANES)
+	  --config flow/config.mk --lanes $(LANES) $(if $(SPARES_USED),--spares-used $(SPARES_USED))
 
 # -----------------------------------------------------------------------------
 # Clock tree
