@@ -19,8 +19,10 @@ RELEASE_1_2_RESULTS = $(RELEASE_1_2_DIR)/build/flow/lanes_4/results/ihp-sg13g2/g
 
 include tools/tools.mk
 include tools/signoff.mk
+include eco/sources.mk
+include tools/eco.mk
 
-.PHONY: all ci cases bench mutants early release-1.1 release-1.2 frozen signoff clean
+.PHONY: all ci cases bench mutants early release-1.1 release-1.2 frozen signoff signoff-1.3 signoff-run clean
 
 all: ci
 
@@ -97,21 +99,31 @@ ci: $(CI_STEPS)
 # -----------------------------------------------------------------------------
 
 # SIGNOFF_FLAGS=--release makes the same run the release run. The clock is
-# checked on the routed layout with its extracted wires.
+# checked on the routed layout with its extracted wires. make signoff judges
+# release 1.4, the metal-only ECO on release 1.3, and make signoff-1.3 the
+# base layout of release 1.3.
 SIGNOFF_FLAGS ?=
+SIGNOFF_NAME  ?= full
 
 # The density deck and the long bench run take less than the sign-off run,
 # so they run beside it, and any of them failing fails the target.
-signoff: release-1.2 synth finish views check-floorplan $(LAYOUT_CHECKS)
+signoff-run:
 	mkdir -p $(CHECK_DIR)
 	($(density_check)) > $(CHECK_DIR)/density.make.log 2>&1 & density=$$!; \
 	($(long_bench_check)) > $(CHECK_DIR)/bench_long.make.log 2>&1 & long=$$!; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME); status=$$?; \
 	wait $$density || { tail -n 20 $(CHECK_DIR)/density.make.log; status=1; }; \
 	wait $$long || { tail -n 20 $(CHECK_DIR)/bench_long.make.log; status=1; }; \
 	grep -E "^(DENSITY|FAIL|PENDING)" $(CHECK_DIR)/density.make.log; \
 	tail -n 1 $(CHECK_DIR)/bench_long.make.log; \
 	exit $$status
+
+signoff: eco eco-checks
+	$(MAKE) -f $(PROJECT_DIR)/Makefile $(ECO_CHECK_SETTINGS) CONFIG=$(ECO_CONFIG) SIGNOFF_NAME=eco \
+	  SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" -o finish views signoff-run
+
+signoff-1.3: release-1.2 synth finish views check-floorplan $(LAYOUT_CHECKS)
+	$(MAKE) -f $(PROJECT_DIR)/Makefile SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" signoff-run
 
 clean:
 	rm -rf $(PROJECT_DIR)/build/signoff $(PROJECT_DIR)/build/flow

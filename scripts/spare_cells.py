@@ -18,6 +18,9 @@ def main():
     where = parser.add_mutually_exclusive_group(required=True)
     where.add_argument("--at", nargs=2, type=float, metavar=("X", "Y"), help="point in um")
     where.add_argument("--instance", metavar="NAME", help="centre of this instance")
+    where.add_argument("--requests", metavar="FILE",
+                       help="lines of 'gate type x y': each gate in turn takes the nearest unused spare "
+                            "of its type, and the choices are written as tab-separated lines")
     parser.add_argument("--count", type=int, default=3, metavar="N", help="cells of each type (default 3)")
     parser.add_argument("--type", metavar="TYPE", help="only this cell type, such as a21o_1")
     arguments = parser.parse_args()
@@ -27,6 +30,8 @@ def main():
     pins = lef_pins(files)
     design = read_def(arguments.def_file)
 
+    if arguments.requests:
+        return assign(arguments.requests, spare_cells(design, sizes, pins)[0])
     if arguments.at:
         x, y = arguments.at
     else:
@@ -64,6 +69,30 @@ def main():
         for distance, manhattan, name, cluster, centre_x, centre_y in sorted(candidates[master])[:arguments.count]:
             print(f"{master[7:]:<10} {name:<26} {cluster:<11} {centre_x:9.2f} {centre_y:9.2f} "
                   f"{distance:9.1f} {manhattan:9.1f}")
+    return 0
+
+
+def centre(cell):
+    return (cell["box"][0] + cell["box"][2]) / 2, (cell["box"][1] + cell["box"][3]) / 2
+
+
+def assign(path, cells):
+    free = [cell for cell in cells if cell["unused"] and cell["box"] is not None]
+    for line in open(path):
+        if not line.strip():
+            continue
+        gate, cell_type, x, y = line.split()
+        master = "sg13g2_" + cell_type.removeprefix("sg13g2_")
+        choices = [cell for cell in free if cell["master"] == master]
+        if not choices:
+            print(f"spare_cells.py: no unused spare {master} left for {gate}", file=sys.stderr)
+            return 1
+        best = min(choices, key=lambda cell: (math.hypot(centre(cell)[0] - float(x), centre(cell)[1] - float(y)),
+                                              cell["name"]))
+        free.remove(best)
+        centre_x, centre_y = centre(best)
+        distance = math.hypot(centre_x - float(x), centre_y - float(y))
+        print(f"{gate}\t{best['name']}\t{best['cluster']}\t{centre_x:.2f}\t{centre_y:.2f}\t{distance:.1f}")
     return 0
 
 

@@ -1,0 +1,103 @@
+# =============================================================================
+# eco_fill.tcl    Fill cleared around the ECO's new wires
+# =============================================================================
+
+source [file join [file dirname [info script]] eco_views.tcl]
+read_def $::env(SPLICED_DEF)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Shapes of the new wires
+# -----------------------------------------------------------------------------
+
+# The fill rules keep fill 0.42 um from other metal, so every new shape is
+# grown by that much and binned on a 10 um grid.
+set spacing [expr {round(0.42 * $dbu)}]
+set bin     [expr {10 * $dbu}]
+set shapes  [dict create]
+
+proc add_shape {layer x1 y1 x2 y2} {
+  set x1 [expr {$x1 - $::spacing}]
+  set y1 [expr {$y1 - $::spacing}]
+  set x2 [expr {$x2 + $::spacing}]
+  set y2 [expr {$y2 + $::spacing}]
+  for {set column [expr {$x1 / $::bin}]} {$column <= $x2 / $::bin} {incr column} {
+    for {set row [expr {$y1 / $::bin}]} {$row <= $y2 / $::bin} {incr row} {
+      dict lappend ::shapes "$layer $column $row" [list $x1 $y1 $x2 $y2]
+    }
+  }
+}
+
+set file [open $::env(ECO_NETS)]
+set names [split [string trim [read $file]] "\n"]
+close $file
+
+set shape    [odb::new_dbShape]
+set iterator [odb::new_dbWireShapeItr]
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "ECO net $name has no wires in $::env(SPLICED_DEF)"
+  }
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      foreach box [$via getBoxes] {
+        add_shape [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+      }
+    } else {
+      set box [$shape getBox]
+      add_shape [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+
+set removed [dict create]
+set kept 0
+foreach fill [$block getFills] {
+  set layer [[$fill getTechLayer] getName]
+  set rect  [$fill getRect]
+  set x1 [$rect xMin]
+  set y1 [$rect yMin]
+  set x2 [$rect xMax]
+  set y2 [$rect yMax]
+  set clash 0
+  for {set column [expr {$x1 / $bin}]} {$column <= $x2 / $bin && !$clash} {incr column} {
+    for {set row [expr {$y1 / $bin}]} {$row <= $y2 / $bin && !$clash} {incr row} {
+      if {![dict exists $shapes "$layer $column $row"]} {
+        continue
+      }
+      foreach grown [dict get $shapes "$layer $column $row"] {
+        lassign $grown left bottom right top
+        if {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom} {
+          set clash 1
+          break
+        }
+      }
+    }
+  }
+  if {$clash} {
+    if {[lsearch {Metal2 Metal3 Metal4} $layer] < 0} {
+      error "fill on $layer lies in the way of the ECO's wires"
+    }
+    dict incr removed $layer
+    odb::dbFill_destroy $fill
+  } else {
+    incr kept
+  }
+}
+puts "fill removed: [dict get [dict merge {Metal2 0 Metal3 0 Metal4 0} $removed]], kept $kept"
+
+write_db $::env(FILLED_DATABASE)

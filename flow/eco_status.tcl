@@ -1,0 +1,520 @@
+# =============================================================================
+# eco_status.tcl    ECO: revision 2 and sticky error flags in STATUS
+# =============================================================================
+
+# Release 1.4 reads ID as 0x474D4502 and sets STATUS bits 5 to 7 while the
+# abandoned-frame, stray-beat and dropped-write counters are not zero. The
+# change is made from spare cells alone. Three spare flip-flops hold the
+# flags, each set by the event that makes its counter count. The read data
+# of both read paths is patched for ID bits 0 and 1 and STATUS bits 5 to 7:
+# a mux in front of each test-port read flip-flop and one on each read-data
+# net into the reply queue. Nothing but wires changes.
+
+read_db $::env(START_DATABASE)
+
+# Timing of release 1.3 at the slow corner, from its extracted wires, so
+# that the cuts and taps go where the paths have room
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty $library
+}
+read_sdc  $::env(START_SDC)
+read_spef $::env(START_SPEF)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Tapped nets
+# -----------------------------------------------------------------------------
+
+# The candidates of each signal, found by function in release 1.3's netlist
+set candidates [dict create]
+set file [open $::env(ECO_NET_TABLE)]
+foreach line [split [string trim [read $file]] "\n"] {
+  lassign [split $line "\t"] signal polarity name
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "net $name of $signal is not in the start database"
+  }
+  dict lappend candidates $signal [list $polarity $net]
+}
+close $file
+
+# Flip-flops by their RTL name, without the synthesis suffix. Cells that
+# repair added beside a register carry its name and a number.
+set registers [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {"\\" ""} [$inst getName]]
+  if {[regsub {\$_[A-Z0-9]+(_[A-Z0-9]+)*_$} $name "" base] && [$inst findITerm CLK] ne "NULL"} {
+    if {[dict exists $registers $base]} {
+      error "two registers named $base"
+    }
+    dict set registers $base $inst
+  }
+}
+
+proc register {name} {
+  if {![dict exists $::registers $name]} {
+    error "no register $name in the start database"
+  }
+  return [dict get $::registers $name]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc signal_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return [expr {$count + [llength [$net getBTerms]]}]
+}
+
+proc net_slack {net} {
+  set pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction==output"]
+  set slack [get_property $pins slack_max]
+  return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "net [$net getName] has no driving cell"
+}
+
+# A net whose wires reach Metal5 or above would change those masks if it
+# were rerouted, so such a net is tapped only where no other copy serves.
+proc reaches_upper_metal {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set shape    [odb::new_dbShape]
+  set iterator [odb::new_dbWireShapeItr]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
+    if {[$layer getRoutingLevel] >= 5} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# -----------------------------------------------------------------------------
+# Logic of the change
+# -----------------------------------------------------------------------------
+
+# Each gate: name, spare type, input connections, and what its output
+# drives besides other gates. An input takes net:SIGNAL or low:SIGNAL (a
+# tapped net of the signal or of its complement),
+# gate:NAME or inverse:NAME (another gate's output or a flip-flop's Q_N),
+# old:REGISTER (the net that drove the register's D pin), old:SIGNAL (a
+# read-data net) or tie (the cluster's own tie-low net).
+set gates {
+  {flag_abandoned      dfrbp_1 {D gate:abandoned_next RESET_B net:core_reset} {}}
+  {abandoned_next      mux2_1  {A0 net:abandon A1 gate:flag_abandoned S gate:flag_abandoned} {}}
+  {flag_stray          dfrbp_1 {D gate:stray_next RESET_B net:core_reset} {}}
+  {stray_next          mux2_1  {A0 net:stray A1 gate:flag_stray S gate:flag_stray} {}}
+  {flag_dropped        dfrbp_1 {D gate:dropped_next RESET_B net:core_reset} {}}
+  {dropped_next        mux2_1  {A0 net:cfg_drop A1 gate:flag_dropped S gate:flag_dropped} {}}
+
+  {tp_read_id          nor2_1  {A low:tp_read_id B low:tp_acted} {}}
+  {tp_low_one          nor2_1  {A low:tp_middle_zero B low:tp_bottom_one} {}}
+  {tp_status_low       nand3_1 {A net:tp_high_zero B gate:tp_low_one C net:tp_read} {}}
+  {tp_read_status      nor2_1  {A gate:tp_status_low B low:tp_acted} {}}
+  {cfg_read_id         nor2_1  {A low:cfg_high_zero B low:cfg_low_zero} {}}
+  {cfg_read_status     nor2_1  {A low:cfg_high_zero B low:cfg_low_one} {}}
+  {tp_bit_0            mux2_1  {A0 old:u_regs.tp_rdata[0] A1 tie S gate:tp_read_id} {d:u_regs.tp_rdata[0]}}
+  {tp_bit_1            mux2_1  {A0 old:u_regs.tp_rdata[1] A1 gate:tp_read_id S gate:tp_read_id} {d:u_regs.tp_rdata[1]}}
+  {tp_bit_5            mux2_1  {A0 old:u_regs.tp_rdata[5] A1 gate:flag_abandoned S gate:tp_read_status} {d:u_regs.tp_rdata[5]}}
+  {tp_bit_6            mux2_1  {A0 old:u_regs.tp_rdata[6] A1 gate:flag_stray S gate:tp_read_status} {d:u_regs.tp_rdata[6]}}
+  {tp_bit_7            mux2_1  {A0 old:u_regs.tp_rdata[7] A1 gate:flag_dropped S gate:tp_read_status} {d:u_regs.tp_rdata[7]}}
+}
+
+# The reply queue's read data is cut on a net in front of its shared
+# read-data net, chosen from the places that the net search found valid:
+# the one with the most setup slack among those with no wire on Metal5 or
+# above, so that the cut keeps to the
+# change's layers. The sense at the cut decides the mux inputs. The
+# configuration side reuses the output unit's own decodes of addresses 0
+# and 1. In revision 1, ID bit 0 reads 1 and bit 1 reads 0.
+foreach {bit flag} {0 {} 1 {} 5 flag_abandoned 6 flag_stray 7 flag_dropped} {
+  set cut {}
+  set best_slack -1e9
+  foreach candidate [dict get $candidates insert\[$bit\]] {
+    lassign $candidate polarity net
+    if {![reaches_upper_metal $net] && [net_slack $net] > $best_slack} {
+      set cut $candidate
+      set best_slack [net_slack $net]
+    }
+  }
+  puts [format "read data bit %d cut at %s (%s), slack %.3f ns in release 1.3" $bit [[lindex $cut 1] getName] \
+          [lindex $cut 0] $best_slack]
+  if {$cut eq ""} {
+    error "no place to cut the read data of bit $bit within Metal1 to Metal4"
+  }
+  lassign $cut polarity net
+  dict set candidates cut\[$bit\] [list $cut]
+  if {$bit == 0} {
+    set high [expr {$polarity eq "+" ? "tie" : "gate:cfg_read_id"}]
+    set select gate:cfg_read_id
+  } elseif {$bit == 1} {
+    set high [expr {$polarity eq "+" ? "gate:cfg_read_id" : "tie"}]
+    set select gate:cfg_read_id
+  } else {
+    set high [expr {$polarity eq "+" ? "gate:$flag" : "inverse:$flag"}]
+    set select gate:cfg_read_status
+  }
+  lappend gates [list reply_bit_$bit mux2_1 [list A0 old:cut\[$bit\] A1 $high S $select] [list loads:cut\[$bit\]]]
+}
+
+set output_pin {dfrbp_1 Q mux2_1 X nand3_1 Y nor2_1 Y}
+
+# -----------------------------------------------------------------------------
+# Places
+# -----------------------------------------------------------------------------
+
+# Each gate goes to the mean of the cells it connects, other gates
+# included, found by relaxation from the fixed ends.
+proc anchor {connection} {
+  lassign [split $connection :] kind name
+  switch $kind {
+    net - low {
+      # The core reset reaches every region, so it places nothing.
+      if {$name eq "core_reset"} {
+        return {}
+      }
+      foreach candidate [dict get $::candidates $name] {
+        if {[lindex $candidate 0] eq "+"} {
+          return [centre [driver [lindex $candidate 1]]]
+        }
+      }
+    }
+    old - d {
+      if {[dict exists $::candidates $name]} {
+        return [load_centre [lindex [dict get $::candidates $name] 0 1]]
+      }
+      return [centre [register $name]]
+    }
+    loads {
+      return [load_centre [lindex [dict get $::candidates $name] 0 1]]
+    }
+    gate - inverse {
+      return [dict get $::place $name]
+    }
+  }
+  return {}
+}
+
+proc load_centre {net} {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [centre [$iterm getInst]] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      incr count
+    }
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# A mux in a read path sits at its cut, which weighs as much as the
+# other connections together, so that the cut's wires stay short.
+set cut_weight 4
+set place [dict create]
+foreach gate $gates {
+  dict set place [lindex $gate 0] {}
+}
+for {set round 0} {$round < 30} {incr round} {
+  foreach gate $gates {
+    lassign $gate name type inputs drives
+    set points {}
+    foreach {pin connection} $inputs {
+      if {[string match old:* $connection]} {
+        lappend points {*}[lrepeat $cut_weight [anchor $connection]]
+      } else {
+        lappend points [anchor $connection]
+      }
+    }
+    foreach connection $drives {
+      lappend points {*}[lrepeat $cut_weight [anchor $connection]]
+    }
+    foreach other $gates {
+      foreach {pin connection} [lindex $other 2] {
+        if {$connection eq "gate:$name" || $connection eq "inverse:$name"} {
+          lappend points [dict get $place [lindex $other 0]]
+        }
+      }
+    }
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach point $points {
+      if {[llength $point] == 2} {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      dict set place $name [list [expr {$x / $count}] [expr {$y / $count}]]
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Spares
+# -----------------------------------------------------------------------------
+
+# The nearest-spare script takes the gates in order, scarce types first,
+# and gives each the nearest unused spare of its type.
+set order {nand3_1 nor2_1 mux2_1 dfrbp_1}
+# Within a type, the muxes on the reply queue's read data go first, since
+# their paths have the least slack.
+set requests [open $::env(SPARE_REQUESTS) w]
+foreach type $order {
+  foreach first {1 0} {
+    foreach gate $gates {
+      lassign $gate name gate_type inputs drives
+      if {$gate_type eq $type && [string match loads:* [lindex $drives 0]] == $first} {
+        puts $requests "$name $type [join [dict get $place $name]]"
+      }
+    }
+  }
+}
+close $requests
+
+set spare [dict create]
+foreach line [split [string trim [exec python3 $::env(PROJECT_DIR)/scripts/spare_cells.py \
+                                     --def $::env(START_DEF) --requests $::env(SPARE_REQUESTS)]] "\n"] {
+  lassign [split $line "\t"] name instance cluster x y distance
+  set inst [$block findInst $instance]
+  if {$inst eq "NULL" || ![string match spare_* $instance]} {
+    error "spare $instance for $name is not in the start database"
+  }
+  dict set spare $name $inst
+  $inst setDoNotTouch 0
+  puts [format "%-20s %-26s %8.1f um from its place" $name $instance $distance]
+}
+
+# -----------------------------------------------------------------------------
+# Connections
+# -----------------------------------------------------------------------------
+
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] $net
+  }
+  return $net
+}
+
+# Output nets first, so that every gate can be reached by name
+set output [dict create]
+foreach gate $gates {
+  lassign $gate name type
+  set inst [dict get $spare $name]
+  set pin [$inst findITerm [dict get $output_pin $type]]
+  if {[$pin getNet] ne "NULL"} {
+    error "spare [$inst getName] drives [[$pin getNet] getName] already"
+  }
+  set net [odb::dbNet_create $block eco_$name]
+  $pin connect $net
+  dict set output $name [touch $net]
+}
+
+# A flip-flop's Q_N gets a net only where a gate reads it
+foreach gate $gates {
+  foreach {pin connection} [lindex $gate 2] {
+    lassign [split $connection :] kind target
+    if {$kind eq "inverse" && ![dict exists $output inverse:$target]} {
+      set net [odb::dbNet_create $block eco_${target}_low]
+      [[dict get $spare $target] findITerm Q_N] connect $net
+      dict set output inverse:$target [touch $net]
+    }
+  }
+}
+
+proc compare {first second} {
+  foreach a $first b $second {
+    if {$a < $b} {
+      return -1
+    }
+    if {$a > $b} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Nets that gain a load, with the loads added so far. Copies without wires
+# on Metal5 or above come first, then those with a nanosecond of slack, then
+# the nearest.
+set added [dict create]
+proc tapped {signal sense inst} {
+  lassign [centre $inst] x y
+  set best {}
+  foreach candidate [dict get $::candidates $signal] {
+    lassign $candidate polarity net
+    if {$polarity ne $sense} {
+      continue
+    }
+    set loads [expr {[signal_loads $net] + ([dict exists $::added [$net getName]] ? [dict get $::added [$net getName]] : 0)}]
+    if {$loads >= 8} {
+      continue
+    }
+    lassign [centre [driver $net]] driver_x driver_y
+    set score [list [reaches_upper_metal $net] [expr {[net_slack $net] < 1.0}] \
+                 [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+    if {$best eq "" || [compare $score [lindex $best 0]] < 0} {
+      set best [list $score $net]
+    }
+  }
+  if {$best eq ""} {
+    error "no copy of $signal with room for another load"
+  }
+  set net [lindex $best 1]
+  dict incr ::added [$net getName]
+  return $net
+}
+
+# Old data nets keep their drivers and lose their loads to the muxes.
+set old_net [dict create]
+foreach gate $gates {
+  lassign $gate name type inputs drives
+  foreach connection $drives {
+    lassign [split $connection :] kind target
+    set new [dict get $output $name]
+    if {$kind eq "d"} {
+      set pin [[register $target] findITerm D]
+      set old [$pin getNet]
+      if {[signal_loads $old] != 1} {
+        error "D net of $target has other loads"
+      }
+      $pin disconnect
+      $pin connect $new
+    } else {
+      set old [lindex [dict get $candidates $target] 0 1]
+      foreach iterm [$old getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $new
+        }
+      }
+    }
+    dict set old_net $target [touch $old]
+  }
+}
+
+foreach gate $gates {
+  lassign $gate name type inputs
+  set inst [dict get $spare $name]
+  foreach {pin connection} $inputs {
+    lassign [split $connection :] kind target
+    set iterm [$inst findITerm $pin]
+    switch $kind {
+      tie     { continue }
+      net     { set net [tapped $target + $inst] }
+      low     { set net [tapped $target - $inst] }
+      gate    { set net [dict get $output $target] }
+      inverse { set net [dict get $output inverse:$target] }
+      old     { set net [dict get $old_net $target] }
+    }
+    touch [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [touch $net]
+  }
+}
+
+# Spares in use stay dont_touch, as all spares are.
+foreach gate $gates {
+  set inst [dict get $spare [lindex $gate 0]]
+  if {[lindex $gate 1] ne "dfrbp_1"} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Every touched net keeps within the cells' fanout limit of 8.
+dict for {name net} $touched {
+  if {[signal_loads $net] > 8} {
+    error "net $name has [signal_loads $net] loads"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Wires and records
+# -----------------------------------------------------------------------------
+
+# The touched nets lose their wires and are routed again by the next step.
+set upper {}
+dict for {name net} $touched {
+  if {[reaches_upper_metal $net]} {
+    lappend upper $name
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "[dict size $touched] nets touched, [llength $upper] of them had wires on Metal5 or above: $upper"
+
+set file [open $::env(ECO_NETS) w]
+puts $file [join [lsort [dict keys $touched]] "\n"]
+close $file
+
+set file [open $::env(SPARES_USED) w]
+puts $file "instance,master,cluster,pin,net"
+foreach gate $gates {
+  set inst [dict get $spare [lindex $gate 0]]
+  regexp {^(spare_[gc][0-9]+)_} [$inst getName] -> cluster
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    puts $file [join [list [$inst getName] [[$inst getMaster] getName] $cluster [[$iterm getMTerm] getName] \
+                        [expr {$net eq "NULL" ? "" : [$net getName]}]] ,]
+  }
+}
+close $file
+
+# Distance from each used spare to the cells it now connects
+set file [open $::env(ECO_REPORT) w]
+puts $file [format "%-16s %-26s %-12s %-28s %-32s %9s" gate spare pin net "far end" "um"]
+foreach gate $gates {
+  set name [lindex $gate 0]
+  set inst [dict get $spare $name]
+  lassign [centre $inst] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      lassign [centre [$other getInst]] other_x other_y
+      puts $file [format "%-16s %-26s %-12s %-28s %-32s %9.1f" $name [$inst getName] [[$iterm getMTerm] getName] \
+                    [$net getName] "[[$other getInst] getName]/[[$other getMTerm] getName]" \
+                    [expr {abs($other_x - $x) + abs($other_y - $y)}]]
+    }
+  }
+}
+close $file
+
+write_def $::env(PATCHED_DEF)
