@@ -13,7 +13,7 @@ ECO_RTL_FILES  = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
 ECO_LIBERTY    = $(KIT_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_LAYERS     = Metal1-Metal4
 ECO_INPUT_FILES = $(wildcard $(PROJECT_DIR)/flow/eco_*.tcl) \
-                  $(PROJECT_DIR)/scripts/eco_nets.py $(PROJECT_DIR)/scripts/eco_splice.py \
+                  $(PROJECT_DIR)/scripts/eco_nets.py $(PROJECT_DIR)/scripts/eco_splice.py $(PROJECT_DIR)/scripts/eco_blocked.py \
                   $(PROJECT_DIR)/scripts/spare_cells.py $(PROJECT_DIR)/scripts/check_floorplan.py \
                   $(PROJECT_DIR)/tools/eco.mk $(PROJECT_DIR)/releases/release_1_3.md5
 
@@ -63,17 +63,28 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/inputs.sha $(BASE_RESULTS)/6_final.odb
 	cd $(BASE_RESULTS) && md5sum -c --quiet $(PROJECT_DIR)/releases/release_1_3.md5
 	cd $(PROJECT_DIR) && python3 scripts/eco_nets.py --netlist $(BASE_RESULTS)/6_final.v --liberty $(ECO_LIBERTY) \
 	  --out $(ECO_WORK)/nets.tsv
-	cd $(PROJECT_DIR) && START_DATABASE=$(BASE_RESULTS)/6_final.odb START_DEF=$(BASE_RESULTS)/6_final.def \
-	  ECO_NET_TABLE=$(ECO_WORK)/nets.tsv SPARE_REQUESTS=$(ECO_WORK)/requests.txt ECO_NETS=$(ECO_WORK)/nets.txt \
-	  SPARES_USED=$(ECO_RESULTS)/spares_used.csv ECO_REPORT=$(ECO_REPORTS)/eco_connections.rpt \
-	  PATCHED_DEF=$(ECO_WORK)/patched.def PROJECT_DIR=$(PROJECT_DIR) SLOW_LIB_FILES="$(LIBS_slow)" \
-	  START_SDC=$(BASE_RESULTS)/6_final.sdc START_SPEF=$(BASE_RESULTS)/6_final.spef \
-	  $(LAYOUT) -threads 8 -exit flow/eco_status.tcl > $(ECO_WORK)/status.log 2>&1 \
-	  || { tail -n 20 $(ECO_WORK)/status.log; exit 1; }
-	cd $(PROJECT_DIR) && PATCHED_DEF=$(ECO_WORK)/patched.def ECO_NETS=$(ECO_WORK)/nets.txt ECO_LAYERS=$(ECO_LAYERS) \
-	  DRC_REPORT=$(ECO_REPORTS)/5_route_drc.rpt ROUTED_DEF=$(ECO_WORK)/routed.def \
-	  $(LAYOUT) -threads 8 -exit flow/eco_route.tcl > $(ECO_WORK)/route.log 2>&1 \
-	  || { tail -n 20 $(ECO_WORK)/route.log; exit 1; }
+	rm -f $(ECO_WORK)/excluded.txt
+	for round in 1 2 3 4 5 6 7 8 9 10 11 12; do \
+	  (cd $(PROJECT_DIR) && START_DATABASE=$(BASE_RESULTS)/6_final.odb START_DEF=$(BASE_RESULTS)/6_final.def \
+	    ECO_NET_TABLE=$(ECO_WORK)/nets.tsv SPARE_REQUESTS=$(ECO_WORK)/requests.txt ECO_NETS=$(ECO_WORK)/nets.txt \
+	    SPARES_USED=$(ECO_RESULTS)/spares_used.csv ECO_REPORT=$(ECO_REPORTS)/eco_connections.rpt \
+	    PATCHED_DEF=$(ECO_WORK)/patched.def PROJECT_DIR=$(PROJECT_DIR) SLOW_LIB_FILES="$(LIBS_slow)" \
+	    START_SDC=$(BASE_RESULTS)/6_final.sdc START_SPEF=$(BASE_RESULTS)/6_final.spef \
+	    SPARE_EXCLUDE=$(ECO_WORK)/excluded.txt \
+	    $(LAYOUT) -threads 8 -exit flow/eco_status.tcl > $(ECO_WORK)/status.log 2>&1) \
+	    || { tail -n 20 $(ECO_WORK)/status.log; exit 1; }; \
+	  (cd $(PROJECT_DIR) && PATCHED_DEF=$(ECO_WORK)/patched.def ECO_NETS=$(ECO_WORK)/nets.txt ECO_LAYERS=$(ECO_LAYERS) \
+	    DRC_REPORT=$(ECO_REPORTS)/5_route_drc.rpt ROUTED_DEF=$(ECO_WORK)/routed.def \
+	    $(LAYOUT) -threads 8 -exit flow/eco_route.tcl > $(ECO_WORK)/route.log 2>&1); \
+	  grep -q "Number of violations = 0\.$$" $(ECO_WORK)/route.log && test -f $(ECO_WORK)/routed.def \
+	    && [ "$$(grep "Number of violations" $(ECO_WORK)/route.log | tail -n 1 | grep -c "= 0\.")" = 1 ] && break; \
+	  blocked=$$(cd $(PROJECT_DIR) && python3 scripts/eco_blocked.py --log $(ECO_WORK)/route.log \
+	    --drc $(ECO_REPORTS)/5_route_drc.rpt --spares-used $(ECO_RESULTS)/spares_used.csv); \
+	  [ -n "$$blocked" ] || { tail -n 20 $(ECO_WORK)/route.log; exit 1; }; \
+	  echo "round $$round: router could not close on" $$blocked; \
+	  echo "$$blocked" >> $(ECO_WORK)/excluded.txt; \
+	  [ $$round -lt 12 ] || { echo "spares still shut in after twelve rounds"; exit 1; }; \
+	done
 	cd $(PROJECT_DIR) && python3 scripts/eco_splice.py --patched $(ECO_WORK)/patched.def --routed $(ECO_WORK)/routed.def \
 	  --nets $(ECO_WORK)/nets.txt --out $(ECO_WORK)/spliced.def
 	cd $(PROJECT_DIR) && SPLICED_DEF=$(ECO_WORK)/spliced.def ECO_NETS=$(ECO_WORK)/nets.txt \
