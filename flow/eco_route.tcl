@@ -81,8 +81,10 @@ puts "removed $fills fill shapes from the scratch copy"
 # -----------------------------------------------------------------------------
 
 # The change keeps to Metal1 to Metal4, so that Metal5, TopMetal1 and their
-# vias keep release 1.3's masks. Metal1 is open to it as well, because a few
-# spare outputs have no way up to Metal2 under the held wiring.
+# vias keep release 1.3's masks. Wires run on Metal2 to Metal4, since new
+# wires on Metal1 among the cells left shorts. A spare whose output has no
+# way up under the held wiring stops the router, and the stage then tries
+# again without it.
 set_routing_layers -signal $::env(ECO_LAYERS)
 global_route -verbose
 detailed_route -output_drc $::env(DRC_REPORT) -droute_end_iter 64 -verbose 1

@@ -133,8 +133,6 @@ set gates {
   {tp_low_one          nor2_1  {A low:tp_middle_zero B low:tp_bottom_one} {}}
   {tp_status_low       nand3_1 {A net:tp_high_zero B gate:tp_low_one C net:tp_read} {}}
   {tp_read_status      nor2_1  {A gate:tp_status_low B low:tp_acted} {}}
-  {cfg_read_id         nor2_1  {A low:cfg_high_zero B low:cfg_low_zero} {}}
-  {cfg_read_status     nor2_1  {A low:cfg_high_zero B low:cfg_low_one} {}}
   {tp_bit_0            mux2_1  {A0 old:u_regs.tp_rdata[0] A1 tie S gate:tp_read_id} {d:u_regs.tp_rdata[0]}}
   {tp_bit_1            mux2_1  {A0 old:u_regs.tp_rdata[1] A1 gate:tp_read_id S gate:tp_read_id} {d:u_regs.tp_rdata[1]}}
   {tp_bit_5            mux2_1  {A0 old:u_regs.tp_rdata[5] A1 gate:flag_abandoned S gate:tp_read_status} {d:u_regs.tp_rdata[5]}}
@@ -146,9 +144,11 @@ set gates {
 # read-data net, chosen from the places that the net search found valid:
 # the one with the most setup slack among those with no wire on Metal5 or
 # above, so that the cut keeps to the
-# change's layers. The sense at the cut decides the mux inputs. The
-# configuration side reuses the output unit's own decodes of addresses 0
-# and 1. In revision 1, ID bit 0 reads 1 and bit 1 reads 0.
+# change's layers. The sense at the cut decides the mux inputs. Each mux
+# has its own decode of address 0 or 1 beside it, from the output unit's
+# decodes of the address halves, because one gate driving all five muxes
+# missed setup by a nanosecond. In revision 1, ID bit 0 reads 1 and bit 1
+# reads 0.
 foreach {bit flag} {0 {} 1 {} 5 flag_abandoned 6 flag_stray 7 flag_dropped} {
   set cut {}
   set best_slack -1e9
@@ -166,16 +166,18 @@ foreach {bit flag} {0 {} 1 {} 5 flag_abandoned 6 flag_stray 7 flag_dropped} {
   }
   lassign $cut polarity net
   dict set candidates cut\[$bit\] [list $cut]
+  set select gate:reply_select_$bit
   if {$bit == 0} {
-    set high [expr {$polarity eq "+" ? "tie" : "gate:cfg_read_id"}]
-    set select gate:cfg_read_id
+    set high [expr {$polarity eq "+" ? "tie" : $select}]
+    set low_half low:cfg_low_zero
   } elseif {$bit == 1} {
-    set high [expr {$polarity eq "+" ? "gate:cfg_read_id" : "tie"}]
-    set select gate:cfg_read_id
+    set high [expr {$polarity eq "+" ? $select : "tie"}]
+    set low_half low:cfg_low_zero
   } else {
     set high [expr {$polarity eq "+" ? "gate:$flag" : "inverse:$flag"}]
-    set select gate:cfg_read_status
+    set low_half low:cfg_low_one
   }
+  lappend gates [list reply_select_$bit nor2_1 [list A low:cfg_high_zero B $low_half] {}]
   lappend gates [list reply_bit_$bit mux2_1 [list A0 old:cut\[$bit\] A1 $high S $select] [list loads:cut\[$bit\]]]
 }
 
@@ -298,9 +300,15 @@ foreach type $order {
 }
 close $requests
 
+# Spares whose outputs the router could not reach in an earlier round are
+# left out.
+set exclude {}
+if {[info exists ::env(SPARE_EXCLUDE)] && [file exists $::env(SPARE_EXCLUDE)]} {
+  set exclude [list --exclude $::env(SPARE_EXCLUDE)]
+}
 set spare [dict create]
 foreach line [split [string trim [exec python3 $::env(PROJECT_DIR)/scripts/spare_cells.py \
-                                     --def $::env(START_DEF) --requests $::env(SPARE_REQUESTS)]] "\n"] {
+                                     --def $::env(START_DEF) --requests $::env(SPARE_REQUESTS) {*}$exclude]] "\n"] {
   lassign [split $line "\t"] name instance cluster x y distance
   set inst [$block findInst $instance]
   if {$inst eq "NULL" || ![string match spare_* $instance]} {
@@ -361,10 +369,9 @@ proc compare {first second} {
   return 0
 }
 
-# Nets that gain a load, with the loads added so far. Copies without wires
+# Nets that gain a load, counted as connected so far. Copies without wires
 # on Metal5 or above come first, then those with a nanosecond of slack, then
 # the nearest.
-set added [dict create]
 proc tapped {signal sense inst} {
   lassign [centre $inst] x y
   set best {}
@@ -373,8 +380,7 @@ proc tapped {signal sense inst} {
     if {$polarity ne $sense} {
       continue
     }
-    set loads [expr {[signal_loads $net] + ([dict exists $::added [$net getName]] ? [dict get $::added [$net getName]] : 0)}]
-    if {$loads >= 8} {
+    if {[signal_loads $net] >= 8} {
       continue
     }
     lassign [centre [driver $net]] driver_x driver_y
@@ -387,9 +393,7 @@ proc tapped {signal sense inst} {
   if {$best eq ""} {
     error "no copy of $signal with room for another load"
   }
-  set net [lindex $best 1]
-  dict incr ::added [$net getName]
-  return $net
+  return [lindex $best 1]
 }
 
 # Old data nets keep their drivers and lose their loads to the muxes.

@@ -23,6 +23,7 @@ def main():
                             "of its type, and the choices are written as tab-separated lines")
     parser.add_argument("--count", type=int, default=3, metavar="N", help="cells of each type (default 3)")
     parser.add_argument("--type", metavar="TYPE", help="only this cell type, such as a21o_1")
+    parser.add_argument("--exclude", metavar="FILE", help="spare cells to leave out, one name a line")
     arguments = parser.parse_args()
 
     files = library_files()
@@ -31,7 +32,9 @@ def main():
     design = read_def(arguments.def_file)
 
     if arguments.requests:
-        return assign(arguments.requests, spare_cells(design, sizes, pins)[0])
+        excluded = set(open(arguments.exclude).read().split()) if arguments.exclude else set()
+        cells = [cell for cell in spare_cells(design, sizes, pins)[0] if cell["name"] not in excluded]
+        return assign(arguments.requests, cells)
     if arguments.at:
         x, y = arguments.at
     else:
