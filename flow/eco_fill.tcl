@@ -38,8 +38,14 @@ set shape    [odb::new_dbShape]
 set iterator [odb::new_dbWireShapeItr]
 foreach name $names {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    error "ECO net $name has no wires in $::env(SPLICED_DEF)"
+  if {$net eq "NULL"} {
+    error "ECO net $name is not in $::env(SPLICED_DEF)"
+  }
+  if {[$net getWire] eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      error "ECO net $name has no wires in $::env(SPLICED_DEF)"
+    }
+    continue
   }
   $iterator begin [$net getWire]
   while {[$iterator next $shape]} {

@@ -5,10 +5,11 @@
 # Release 1.4 reads ID as 0x474D4502 and sets STATUS bits 5 to 7 while the
 # abandoned-frame, stray-beat and dropped-write counters are not zero. The
 # change is made from spare cells alone. Three spare flip-flops hold the
-# flags, each set by the event that makes its counter count. The read data
-# of both read paths is patched for ID bits 0 and 1 and STATUS bits 5 to 7:
-# a mux in front of each test-port read flip-flop and one on each read-data
-# net into the reply queue. Nothing but wires changes.
+# flags, each set through a NAND2 of its own Q_N and the complement of the
+# event that makes its counter count. The read data of both read paths is
+# patched for ID bits 0 and 1 and STATUS bits 5 to 7: a mux in front of each
+# test-port read flip-flop and an AND-OR gate on a net in front of each bit
+# of the reply queue's read data. Nothing but wires changes.
 
 read_db $::env(START_DATABASE)
 
@@ -77,10 +78,58 @@ proc signal_loads {net} {
   return [expr {$count + [llength [$net getBTerms]]}]
 }
 
+proc net_arrival {net} {
+  set pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction==output"]
+  set rise [get_property $pins arrival_max_rise]
+  set fall [get_property $pins arrival_max_fall]
+  if {$rise eq "" || $fall eq ""} {
+    return 1e9
+  }
+  return [expr {max($rise, $fall)}]
+}
+
 proc net_slack {net} {
   set pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction==output"]
   set slack [get_property $pins slack_max]
   return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
+}
+
+proc compare {first second} {
+  foreach a $first b $second {
+    if {$a < $b} {
+      return -1
+    }
+    if {$a > $b} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A net that gains a load, counted as connected so far. Copies without wires
+# on Metal5 or above come first, then the earliest, in steps of 0.5 ns of
+# release 1.3's latest arrival, then the nearest to the point.
+proc pick_tap {signal sense x y} {
+  set best {}
+  foreach candidate [dict get $::candidates $signal] {
+    lassign $candidate polarity net
+    if {$polarity ne $sense} {
+      continue
+    }
+    if {[signal_loads $net] >= 8} {
+      continue
+    }
+    lassign [centre [driver $net]] driver_x driver_y
+    set score [list [reaches_upper_metal $net] [expr {round([net_arrival $net] / 0.5)}] \
+                 [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+    if {$best eq "" || [compare $score [lindex $best 0]] < 0} {
+      set best [list $score $net]
+    }
+  }
+  if {$best eq ""} {
+    error "no copy of $signal with room for another load"
+  }
+  return [lindex $best 1]
 }
 
 proc driver {net} {
@@ -123,65 +172,78 @@ proc reaches_upper_metal {net} {
 # read-data net) or tie (the cluster's own tie-low net).
 set gates {
   {flag_abandoned      dfrbp_1 {D gate:abandoned_next RESET_B net:core_reset} {}}
-  {abandoned_next      mux2_1  {A0 net:abandon A1 gate:flag_abandoned S gate:flag_abandoned} {}}
+  {abandoned_next      nand2_1 {A inverse:flag_abandoned B low:abandon} {}}
   {flag_stray          dfrbp_1 {D gate:stray_next RESET_B net:core_reset} {}}
-  {stray_next          mux2_1  {A0 net:stray A1 gate:flag_stray S gate:flag_stray} {}}
+  {stray_next          nand2_1 {A inverse:flag_stray B low:stray} {}}
   {flag_dropped        dfrbp_1 {D gate:dropped_next RESET_B net:core_reset} {}}
-  {dropped_next        mux2_1  {A0 net:cfg_drop A1 gate:flag_dropped S gate:flag_dropped} {}}
+  {dropped_next        nand2_1 {A inverse:flag_dropped B low:cfg_drop} {}}
 
-  {tp_read_id          nor2_1  {A low:tp_read_id B low:tp_acted} {}}
   {tp_low_one          nor2_1  {A low:tp_middle_zero B low:tp_bottom_one} {}}
-  {tp_status_low       nand3_1 {A net:tp_high_zero B gate:tp_low_one C net:tp_read} {}}
-  {tp_read_status      nor2_1  {A gate:tp_status_low B low:tp_acted} {}}
+  {tp_read_id          nor2_1  {A low:tp_read_id B low:tp_acted} {}}
   {tp_bit_0            mux2_1  {A0 old:u_regs.tp_rdata[0] A1 tie S gate:tp_read_id} {d:u_regs.tp_rdata[0]}}
   {tp_bit_1            mux2_1  {A0 old:u_regs.tp_rdata[1] A1 gate:tp_read_id S gate:tp_read_id} {d:u_regs.tp_rdata[1]}}
-  {tp_bit_5            mux2_1  {A0 old:u_regs.tp_rdata[5] A1 gate:flag_abandoned S gate:tp_read_status} {d:u_regs.tp_rdata[5]}}
-  {tp_bit_6            mux2_1  {A0 old:u_regs.tp_rdata[6] A1 gate:flag_stray S gate:tp_read_status} {d:u_regs.tp_rdata[6]}}
-  {tp_bit_7            mux2_1  {A0 old:u_regs.tp_rdata[7] A1 gate:flag_dropped S gate:tp_read_status} {d:u_regs.tp_rdata[7]}}
+}
+
+# Each test-port STATUS bit is built in one general cluster, next to its
+# read flip-flop: the decode of address 1 (NAND3, NOR2) and the flag ORed
+# into the old data (D = !(!old & !(select & flag)), two NAND2 and an
+# inverter), because a shared decode gate missed the crossing's 7.692 ns
+# bound by 0.97 ns and the muxes near the flip-flops ran out. When the
+# select is high the old data is zero, as STATUS bits 7:5 read zero in
+# revision 1. The decodes that they read are copied by buffers, as on the
+# configuration side.
+foreach signal {tp_high_zero tp_read} {
+  lappend gates [list ${signal}_copy buf_2 [list A net:$signal] {}]
+}
+foreach {bit flag} {5 flag_abandoned 6 flag_stray 7 flag_dropped} {
+  lappend gates [list tp_status_low_$bit nand3_1 [list A gate:tp_high_zero_copy B gate:tp_low_one C gate:tp_read_copy] {}]
+  lappend gates [list tp_select_$bit nor2_1 [list A gate:tp_status_low_$bit B low:tp_acted] {}]
+  lappend gates [list tp_flag_$bit nand2_1 [list A gate:tp_select_$bit B gate:$flag] {}]
+  lappend gates [list tp_old_$bit inv_2 [list A old:u_regs.tp_rdata\[$bit\]] {}]
+  lappend gates [list tp_bit_$bit nand2_1 [list A gate:tp_old_$bit B gate:tp_flag_$bit] [list d:u_regs.tp_rdata\[$bit\]]]
+}
+
+# The address decodes that the reply selects read lie on the read path
+# itself, and loading them with five far gates slowed that path by up to
+# 2 ns. Each is tapped once, by a buffer beside its driver, which drives
+# the selects.
+foreach signal {cfg_high_zero cfg_low_zero cfg_low_one} {
+  lappend gates [list ${signal}_copy buf_2 [list A low:$signal] {}]
 }
 
 # The reply queue's read data is cut on a net in front of its shared
-# read-data net, chosen from the places that the net search found valid:
-# the one with the most setup slack among those with no wire on Metal5 or
-# above, so that the cut keeps to the
-# change's layers. The sense at the cut decides the mux inputs. Each mux
-# has its own decode of address 0 or 1 beside it, from the output unit's
-# decodes of the address halves, because one gate driving all five muxes
-# missed setup by a nanosecond. In revision 1, ID bit 0 reads 1 and bit 1
-# reads 0.
+# read-data net, at the place with the most setup slack among those that the
+# net search found valid and that have no wire on Metal5 or above. Each cut
+# takes an AND-OR gate, the control clusters' a21o_1: for STATUS the flag
+# ORed in while address 1 is read, for ID bit 1 the read of address 0. ID
+# bit 0 reads 1 in revision 1 and 0 in revision 2, so it is cut where its
+# sense is inverted. Each gate has its own select beside it, fed by buffered
+# copies of the output unit's decodes of the address halves.
 foreach {bit flag} {0 {} 1 {} 5 flag_abandoned 6 flag_stray 7 flag_dropped} {
+  set wanted [expr {$bit == 0 ? "-" : "+"}]
   set cut {}
   set best_slack -1e9
   foreach candidate [dict get $candidates insert\[$bit\]] {
     lassign $candidate polarity net
-    if {![reaches_upper_metal $net] && [net_slack $net] > $best_slack} {
+    if {$polarity eq $wanted && ![reaches_upper_metal $net] && [net_slack $net] > $best_slack} {
       set cut $candidate
       set best_slack [net_slack $net]
     }
   }
-  puts [format "read data bit %d cut at %s (%s), slack %.3f ns in release 1.3" $bit [[lindex $cut 1] getName] \
-          [lindex $cut 0] $best_slack]
   if {$cut eq ""} {
     error "no place to cut the read data of bit $bit within Metal1 to Metal4"
   }
-  lassign $cut polarity net
+  puts [format "read data bit %d cut at %s (%s), slack %.3f ns in release 1.3" $bit [[lindex $cut 1] getName] \
+          [lindex $cut 0] $best_slack]
   dict set candidates cut\[$bit\] [list $cut]
   set select gate:reply_select_$bit
-  if {$bit == 0} {
-    set high [expr {$polarity eq "+" ? "tie" : $select}]
-    set low_half low:cfg_low_zero
-  } elseif {$bit == 1} {
-    set high [expr {$polarity eq "+" ? $select : "tie"}]
-    set low_half low:cfg_low_zero
-  } else {
-    set high [expr {$polarity eq "+" ? "gate:$flag" : "inverse:$flag"}]
-    set low_half low:cfg_low_one
-  }
-  lappend gates [list reply_select_$bit nor2_1 [list A low:cfg_high_zero B $low_half] {}]
-  lappend gates [list reply_bit_$bit mux2_1 [list A0 old:cut\[$bit\] A1 $high S $select] [list loads:cut\[$bit\]]]
+  set low_half [expr {$bit < 2 ? "cfg_low_zero" : "cfg_low_one"}]
+  set term [expr {$bit < 2 ? $select : "gate:$flag"}]
+  lappend gates [list reply_select_$bit nor2_1 [list A gate:cfg_high_zero_copy B gate:${low_half}_copy] {}]
+  lappend gates [list reply_bit_$bit a21o_1 [list A1 $select A2 $term B1 old:cut\[$bit\]] [list loads:cut\[$bit\]]]
 }
 
-set output_pin {dfrbp_1 Q mux2_1 X nand3_1 Y nor2_1 Y}
+set output_pin {dfrbp_1 Q mux2_1 X a21o_1 X nand3_1 Y nand2_1 Y nor2_1 Y inv_2 Y buf_2 X}
 
 # -----------------------------------------------------------------------------
 # Places
@@ -197,8 +259,9 @@ proc anchor {connection} {
       if {$name eq "core_reset"} {
         return {}
       }
+      set sense [expr {$kind eq "net" ? "+" : "-"}]
       foreach candidate [dict get $::candidates $name] {
-        if {[lindex $candidate 0] eq "+"} {
+        if {[lindex $candidate 0] eq $sense} {
           return [centre [driver [lindex $candidate 1]]]
         }
       }
@@ -278,46 +341,116 @@ for {set round 0} {$round < 30} {incr round} {
   }
 }
 
+# Each select gate sits at its mux, so that the select's wire is short, and
+# each decode buffer at the decode that it copies.
+foreach {signal sense} {cfg_high_zero - cfg_low_zero - cfg_low_one - tp_high_zero + tp_read +} {
+  set kind [expr {$sense eq "+" ? "net" : "low"}]
+  dict set place ${signal}_copy [centre [driver [pick_tap $signal $sense {*}[anchor $kind:$signal]]]]
+}
+foreach gate $gates {
+  set name [lindex $gate 0]
+  if {[regexp {^(tp|reply)_select_([0-9])$} $name -> side bit]} {
+    set mux [expr {$side eq "tp" ? "tp_bit_$bit" : "reply_bit_$bit"}]
+    dict set place $name [dict get $place $mux]
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Spares
 # -----------------------------------------------------------------------------
 
 # The nearest-spare script takes the gates in order, scarce types first,
-# and gives each the nearest unused spare of its type.
-set order {nand3_1 nor2_1 mux2_1 dfrbp_1}
-# Within a type, the muxes on the reply queue's read data go first, since
-# their paths have the least slack.
-set requests [open $::env(SPARE_REQUESTS) w]
-foreach type $order {
-  foreach first {1 0} {
-    foreach gate $gates {
-      lassign $gate name gate_type inputs drives
-      if {$gate_type eq $type && [string match loads:* [lindex $drives 0]] == $first} {
-        puts $requests "$name $type [join [dict get $place $name]]"
+# and gives each the nearest unused spare of its type. Within a type, the
+# muxes on the reply queue's read data go first, since their paths have the
+# least slack, and within the selects, those of the reply queue. Spares
+# whose outputs the router could not reach in an earlier
+# round are left out, as are those taken already.
+set order {a21o_1 nand3_1 mux2_1 nor2_1 nand2_1 inv_2 buf_2 dfrbp_1}
+set spare [dict create]
+
+proc assign_spares {names} {
+  set requests [open $::env(SPARE_REQUESTS) w]
+  foreach type $::order {
+    foreach first {1 0} {
+      foreach gate $::gates {
+        lassign $gate name gate_type inputs drives
+        set early [expr {[string match loads:* [lindex $drives 0]] || [string match reply_* $name]
+                         || [string match tp_bit_* $name]}]
+        if {$name in $names && $gate_type eq $type && $early == $first} {
+          set kind [expr {[regexp {^tp_status_low_[567]$} $name] ? " general" : ""}]
+          puts $requests "$name $type [join [dict get $::place $name]]$kind"
+        }
       }
     }
   }
-}
-close $requests
+  close $requests
 
-# Spares whose outputs the router could not reach in an earlier round are
-# left out.
-set exclude {}
-if {[info exists ::env(SPARE_EXCLUDE)] && [file exists $::env(SPARE_EXCLUDE)]} {
-  set exclude [list --exclude $::env(SPARE_EXCLUDE)]
-}
-set spare [dict create]
-foreach line [split [string trim [exec python3 $::env(PROJECT_DIR)/scripts/spare_cells.py \
-                                     --def $::env(START_DEF) --requests $::env(SPARE_REQUESTS) {*}$exclude]] "\n"] {
-  lassign [split $line "\t"] name instance cluster x y distance
-  set inst [$block findInst $instance]
-  if {$inst eq "NULL" || ![string match spare_* $instance]} {
-    error "spare $instance for $name is not in the start database"
+  set excluded [open $::env(SPARE_REQUESTS).excluded w]
+  if {[info exists ::env(SPARE_EXCLUDE)] && [file exists $::env(SPARE_EXCLUDE)]} {
+    set file [open $::env(SPARE_EXCLUDE)]
+    puts -nonewline $excluded [read $file]
+    close $file
   }
-  dict set spare $name $inst
-  $inst setDoNotTouch 0
-  puts [format "%-20s %-26s %8.1f um from its place" $name $instance $distance]
+  dict for {name inst} $::spare {
+    puts $excluded [$inst getName]
+  }
+  close $excluded
+
+  foreach line [split [string trim [exec python3 $::env(PROJECT_DIR)/scripts/spare_cells.py \
+                                       --def $::env(START_DEF) --requests $::env(SPARE_REQUESTS) \
+                                       --exclude $::env(SPARE_REQUESTS).excluded]] "\n"] {
+    lassign [split $line "\t"] name instance cluster x y distance
+    set inst [$::block findInst $instance]
+    if {$inst eq "NULL" || ![string match spare_* $instance]} {
+      error "spare $instance for $name is not in the start database"
+    }
+    dict set ::spare $name $inst
+    $inst setDoNotTouch 0
+    puts [format "%-20s %-26s %8.1f um from its place" $name $instance $distance]
+  }
 }
+
+# Three rounds of requests. First the gates that fix a place: the reply
+# gates at their cuts, the flag flip-flops, the test-port muxes of bits 0
+# and 1, and one NAND3 for each test-port STATUS bit at its flip-flop, which
+# takes a general cluster for that bit. Second the gates beside them: each
+# reply select at its gate, the rest of each test-port STATUS bit in its
+# NAND3's cluster, and each decode copy at the driver of the decode net that
+# it will tap. Last the flags' NAND2 gates at their flip-flops.
+set second {}
+set third {}
+foreach gate $gates {
+  set name [lindex $gate 0]
+  if {[string match *_next $name]} {
+    lappend third $name
+  } elseif {[regexp {^(reply_select_[0-9]|tp_(select|flag|old|bit)_[567]|.*_copy)$} $name]} {
+    lappend second $name
+  }
+}
+set first {}
+foreach gate $gates {
+  set name [lindex $gate 0]
+  if {$name ni $second && $name ni $third} {
+    lappend first $name
+  }
+  if {[regexp {^tp_status_low_([0-9])$} $name -> bit]} {
+    dict set place $name [dict get $place tp_bit_$bit]
+  }
+}
+assign_spares $first
+foreach name $second {
+  if {[regexp {^reply_select_([0-9])$} $name -> bit]} {
+    dict set place $name [centre [dict get $spare reply_bit_$bit]]
+  } elseif {[regexp {^tp_(select|flag|old|bit)_([567])$} $name -> kind bit]} {
+    dict set place $name [centre [dict get $spare tp_status_low_$bit]]
+  }
+}
+assign_spares $second
+foreach name $third {
+  regexp {^(.*)_next$} $name -> flag
+  dict set place $name [centre [dict get $spare flag_$flag]]
+}
+assign_spares $third
 
 # -----------------------------------------------------------------------------
 # Connections
@@ -357,43 +490,8 @@ foreach gate $gates {
   }
 }
 
-proc compare {first second} {
-  foreach a $first b $second {
-    if {$a < $b} {
-      return -1
-    }
-    if {$a > $b} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Nets that gain a load, counted as connected so far. Copies without wires
-# on Metal5 or above come first, then those with a nanosecond of slack, then
-# the nearest.
 proc tapped {signal sense inst} {
-  lassign [centre $inst] x y
-  set best {}
-  foreach candidate [dict get $::candidates $signal] {
-    lassign $candidate polarity net
-    if {$polarity ne $sense} {
-      continue
-    }
-    if {[signal_loads $net] >= 8} {
-      continue
-    }
-    lassign [centre [driver $net]] driver_x driver_y
-    set score [list [reaches_upper_metal $net] [expr {[net_slack $net] < 1.0}] \
-                 [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
-    if {$best eq "" || [compare $score [lindex $best 0]] < 0} {
-      set best [list $score $net]
-    }
-  }
-  if {$best eq ""} {
-    error "no copy of $signal with room for another load"
-  }
-  return [lindex $best 1]
+  return [pick_tap $signal $sense {*}[centre $inst]]
 }
 
 # Old data nets keep their drivers and lose their loads to the muxes.

@@ -4,7 +4,9 @@
 # =============================================================================
 """Copies the wiring of the ECO's nets from the router's scratch DEF into
 the patched DEF, with any via definitions that the wiring uses and the
-patched DEF lacks. Every other line of the patched DEF is kept as it is."""
+patched DEF lacks. Every other line of the patched DEF is kept as it is. A
+net left with its driver alone, such as a tie net whose spares are all in
+use, has no wiring."""
 
 import argparse
 import re
@@ -61,7 +63,8 @@ def main():
         key = name if name in routed_nets else escaped
         if key not in routed_nets or key not in patched_nets:
             sys.exit(f"eco_splice.py: net {name} is missing from a DEF")
-        if not any("ROUTED" in line for line in routed_nets[key]):
+        pins = len(re.findall(r"\(\s*\S+\s+\S+\s*\)", " ".join(routed_nets[key]).split("+")[0]))
+        if pins > 1 and not any("ROUTED" in line for line in routed_nets[key]):
             sys.exit(f"eco_splice.py: net {name} has no wiring in {arguments.routed}")
         if any("ROUTED" in line for line in patched_nets[key]):
             sys.exit(f"eco_splice.py: net {name} still has wiring in {arguments.patched}")

@@ -19,8 +19,9 @@ def main():
     where.add_argument("--at", nargs=2, type=float, metavar=("X", "Y"), help="point in um")
     where.add_argument("--instance", metavar="NAME", help="centre of this instance")
     where.add_argument("--requests", metavar="FILE",
-                       help="lines of 'gate type x y': each gate in turn takes the nearest unused spare "
-                            "of its type, and the choices are written as tab-separated lines")
+                       help="lines of 'gate type x y [general|control]': each gate in turn takes the nearest "
+                            "unused spare of its type, of that cluster kind where one is given, and the choices "
+                            "are written as tab-separated lines")
     parser.add_argument("--count", type=int, default=3, metavar="N", help="cells of each type (default 3)")
     parser.add_argument("--type", metavar="TYPE", help="only this cell type, such as a21o_1")
     parser.add_argument("--exclude", metavar="FILE", help="spare cells to leave out, one name a line")
@@ -84,9 +85,10 @@ def assign(path, cells):
     for line in open(path):
         if not line.strip():
             continue
-        gate, cell_type, x, y = line.split()
+        gate, cell_type, x, y = line.split()[:4]
+        kind = line.split()[4] if len(line.split()) > 4 else None
         master = "sg13g2_" + cell_type.removeprefix("sg13g2_")
-        choices = [cell for cell in free if cell["master"] == master]
+        choices = [cell for cell in free if cell["master"] == master and kind in (None, cell["kind"])]
         if not choices:
             print(f"spare_cells.py: no unused spare {master} left for {gate}", file=sys.stderr)
             return 1
