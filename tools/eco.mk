@@ -17,7 +17,7 @@ ECO_INPUT_FILES = $(wildcard $(PROJECT_DIR)/flow/eco_*.tcl) \
                   $(PROJECT_DIR)/scripts/spare_cells.py $(PROJECT_DIR)/scripts/check_floorplan.py \
                   $(PROJECT_DIR)/tools/eco.mk $(PROJECT_DIR)/releases/release_1_3.md5
 
-.PHONY: release-1.3 release-1.3-checksums eco-synth eco eco-checks
+.PHONY: release-1.3 release-1.3-checksums eco-synth eco eco-checks eco-picture
 
 # -----------------------------------------------------------------------------
 # Release 1.3
@@ -110,3 +110,9 @@ ECO_CHECK_SETTINGS = VARIANT=eco SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL
 eco-checks: eco eco-synth
 	$(MAKE) -f $(PROJECT_DIR)/Makefile $(ECO_CHECK_SETTINGS) -o finish -o synth \
 	  check-chains check-route equivalence reset-x netlist-bist scan-shift clock-check fill-timing
+
+# The ECO's region with the spares in use and the rerouted nets
+eco-picture: eco
+	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen DEF=$(ECO_RESULTS)/6_final.def PICTURE=$(ECO_REPORTS)/eco_region.png \
+	  ECO_SPARES=$(ECO_RESULTS)/spares_used.csv ECO_NETS=$(ECO_WORK)/nets.txt RESOLUTION=0.5 \
+	  $(PICTURES) -no_splash -exit flow/eco_picture.tcl > $(ECO_REPORTS)/eco_region.png.log 2>&1
