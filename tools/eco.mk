@@ -70,7 +70,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/inputs.sha $(BASE_RESULTS)/6_final.odb
 	    SPARES_USED=$(ECO_RESULTS)/spares_used.csv ECO_REPORT=$(ECO_REPORTS)/eco_connections.rpt \
 	    PATCHED_DEF=$(ECO_WORK)/patched.def PROJECT_DIR=$(PROJECT_DIR) SLOW_LIB_FILES="$(LIBS_slow)" \
 	    START_SDC=$(BASE_RESULTS)/6_final.sdc START_SPEF=$(BASE_RESULTS)/6_final.spef \
-	    SPARE_EXCLUDE=$(ECO_WORK)/excluded.txt \
+	    SPARE_EXCLUDE=$(ECO_WORK)/excluded.txt REGISTER_MAP=$(ECO_RESULTS)/register_map.txt \
 	    $(LAYOUT) -threads 8 -exit flow/eco_status.tcl > $(ECO_WORK)/status.log 2>&1) \
 	    || { tail -n 20 $(ECO_WORK)/status.log; exit 1; }; \
 	  (cd $(PROJECT_DIR) && PATCHED_DEF=$(ECO_WORK)/patched.def ECO_NETS=$(ECO_WORK)/nets.txt ECO_LAYERS=$(ECO_LAYERS) \
@@ -105,7 +105,8 @@ eco: release-1.3 $(ECO_RESULTS)/6_final.gds
 ECO_CHECK_SETTINGS = VARIANT=eco SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
                      TB_DIR=$(ECO_SRC)/tb DESIGN_JSON=eco/design.json \
                      BENCH_PLUSARGS=+cases=$(ECO_SRC)/tests/cases CHECK_DIR=$(PROJECT_DIR)/build/signoff_tools/eco \
-                     SPARES_USED=$(ECO_RESULTS)/spares_used.csv
+                     SPARES_USED=$(ECO_RESULTS)/spares_used.csv EQUIVALENCE_MAP=$(ECO_RESULTS)/register_map.txt \
+                     EQUIVALENCE_RESET="rst_n: 0, tp_rst_n: 0"
 
 eco-checks: eco eco-synth
 	$(MAKE) -f $(PROJECT_DIR)/Makefile $(ECO_CHECK_SETTINGS) -o finish -o synth \

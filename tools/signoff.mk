@@ -72,6 +72,12 @@ routed-netlist:
 # link, such as build/, and inputs in its own folder, so it runs in the real
 # folder with its inputs one folder below.
 EQUIVALENCE_NETLIST ?= $(ROUTED_NETLIST)
+
+# An ECO's flip-flops are spares under other names. The copy of the netlist
+# gives them their RTL registers' names from EQUIVALENCE_MAP, and the job
+# compares from the resets in EQUIVALENCE_RESET.
+EQUIVALENCE_MAP     ?=
+EQUIVALENCE_RESET   ?=
 EQUIVALENCE_DIR      = $(CHECK_DIR)/equivalence
 
 equivalence: $(if $(filter $(ROUTED_NETLIST),$(EQUIVALENCE_NETLIST)),routed-netlist)
@@ -83,9 +89,10 @@ equivalence: $(if $(filter $(ROUTED_NETLIST),$(EQUIVALENCE_NETLIST)),routed-netl
 	  -o $(EQUIVALENCE_DIR)/inputs/ref.v $(RTL_FILES) > $(EQUIVALENCE_DIR)/ref.log 2>&1 \
 	  || { tail -n 20 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
 	python3 $(PROJECT_DIR)/scripts/remove_ports.py $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/inputs/gme.v \
-	  --top gme --port scan_out
+	  --top gme --port scan_out $(if $(EQUIVALENCE_MAP),--rename $(EQUIVALENCE_MAP))
 	sed -e 's|@PLATFORM_LIB@|$(KIT_LIB_DIR)|g' -e 's|@SRAM_LIB@|$(KIT_SRAM_DIR)/lib|g' \
 	  $(PROJECT_DIR)/tools/equivalence.yaml > $(EQUIVALENCE_DIR)/job.yaml
+	[ -z "$(EQUIVALENCE_RESET)" ] || printf 'reset: {%s}\nreset_cycles: 4\n' "$(EQUIVALENCE_RESET)" >> $(EQUIVALENCE_DIR)/job.yaml
 	cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep "Verdict" run.log || tail -n 20 run.log; \
 	  echo "equivalence exit $$status"; exit $$status
