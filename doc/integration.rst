@@ -217,6 +217,14 @@ not used. The project's shift simulation changes ``scan_in`` and samples
 pattern through all 16 chains of the final netlist (``make scan-shift``),
 and no capture cycle has been simulated.
 
+Scan does not reach the 330 spare flip-flops. From release 1.4, three of
+them hold the error flags of ``STATUS`` (bits 5 to 7). A metal-only change
+can neither swap them for scan flip-flops nor add the muxes that a chain
+needs, so they stay outside the chains, and the flags are tested through
+reads of ``STATUS`` instead. The chains keep their 22,546 flip-flops, and
+331 flip-flops of the block are not in a chain: the three flags, the 327
+unused spares and none other.
+
 5.2 Memory BIST
 ---------------
 
@@ -285,6 +293,39 @@ Control clusters    0          0          0          12         0          0    
 ``tielo``           20         104        72         360        72         104        732
 Cells               95         494        342        1632       342        494        3399
 ==================  =========  =========  =========  =========  =========  =========  =========
+
+Release 1.4, the metal-only change of the error flags, uses 45 spares in
+14 clusters, all between x = 1,408 and 2,462 um, beside the register file,
+the output unit and the input unit. The following table gives the spares
+in use and still free by type. The stage writes the list of spares in use,
+with the net of every pin, as ``spares_used.csv`` beside the final DEF, and
+runs/eco_release_1_4.rst gives them by cluster.
+
+==================  =========  =========  =========
+Cell                Total      In use     Free
+==================  =========  =========  =========
+``dfrbp_1``         330        3          327
+``mux2_1``          189        2          187
+``a21o_1``          96         0          96
+``a21oi_1``         165        5          160
+``o21ai_1``         165        0          165
+``nand3_1``         165        3          162
+``nor3_1``          177        0          177
+``nand2_1``         330        9          321
+``nor2_1``          342        10         332
+``nand3b_1``        12         0          12
+``nand2b_1``        12         0          12
+``nor4_1``          12         0          12
+``buf_2``           342        5          337
+``inv_2``           330        8          322
+``tielo``           732        ---        732
+Cells               3399       45         3354
+==================  =========  =========  =========
+
+Six more spares near the register file, both buffers of cluster g054 and
+both flip-flops of g081 and of g082, are counted free but could not be used:
+the router found no access to their outputs under the held wiring of
+release 1.3, or left a short beside them, and the ECO stage left them out.
 
 ``scripts/spare_cells.py --def DEF --at X Y`` (or ``--instance NAME``) lists
 the nearest unused spares of each type with their distances. The spare

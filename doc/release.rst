@@ -6,7 +6,51 @@
 Ischitella-GME releases
 ==============================
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Release 1.4 of gme is the first metal-only change of release 1.3, made
+from its spare cells. ``ID`` reads revision 2 (0x474D4502), and ``STATUS``
+bits 5 to 7 are set while the abandoned-frame, stray-beat and dropped-write
+counters are not zero (doc/interface.rst, section 5). The following table
+states what changed against release 1.3.
+
+==================================  ==========================================
+Item                                In release 1.4
+==================================  ==========================================
+RTL and testbench                   unchanged in ``rtl/`` and ``tb/``; the
+                                    change is ``eco/rtl.patch``,
+                                    ``eco/bench.patch`` and
+                                    ``eco/reset.patch`` on a copy
+Specification, model                revision 2 and the error flags, each with
+                                    the release from which it holds
+Cells, placement, base layers,      unchanged (sign-off's frozen check)
+clock tree, pins, outline
+Wires                               the changed nets on Metal1 to Metal4 and
+                                    Via1 to Via3; Via4 and above unchanged
+Metal fill                          removed within 0.42 um of the new wires
+                                    on Metal2 to Metal4, none drawn
+Spare cells                         45 in use (doc/integration.rst, section 6)
+==================================  ==========================================
+
+The ECO stage, ``make eco``, rebuilds release 1.3 from this checkout and
+checks it against ``releases/release_1_3.md5`` before it starts, so the
+masks of release 1.4 are release 1.3's but for the layers above. Run on
+the final ECO layout were: the patched bench, mutants and coverage on the
+patched RTL (runs/eco_bench.rst), sign-off's frozen, electrical and slack
+checks, the project's route check, the spare check with the list of spares
+in use, both reset runs, memory BIST and scan shift on the final netlist,
+the clock check and the fill-timing bound. The project's equivalence job
+was run on an earlier ECO layout and gave no verdict. Not run on release
+1.4: the whole release run of sign-off, the kit's density deck and its
+extra rules, and the views.
+
+Release 1.4 is not signed off. Sign-off's setup check at the slow corner
+fails on the reply queue's read data through the change (runs/
+eco_release_1_4.rst gives each attempt), and the project's equivalence job
+is open. Both stand in ``signoff/pending``.
+
+2 Release 1.3
 =============
 
 Release 1.3 of gme is a new base layout of the RTL of release 1.2, from
@@ -52,7 +96,7 @@ checks passed, ``frozen`` and ``record`` among them (runs/release_1_3.rst),
 and the design is signed off. Its final netlist and DEF are the same, file
 for file, as those of layout run spare-3 and of the CI run beside it.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 of gme is commit a66cbb4. It changes the function: the header
@@ -94,7 +138,7 @@ them (runs/release_1_2.rst), and the design is signed off. ``make
 release-1.2`` rebuilds it from its commit, with release 1.1 below it, and
 checks its netlist and DEF against ``releases/release_1_2.md5``.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 of gme is commit 52f2fac, and the design is signed off. It is
@@ -113,7 +157,7 @@ release run, lay5-release, ended with SIGNOFF FAIL in drc only, because a
 memory guard of the same session stopped the kit's wells deck with SIGTERM.
 No marker was found, and the run was repeated as release-1.0.
 
-4 Deliverables
+5 Deliverables
 ==============
 
 Every deliverable is built from committed files. None of the built files is
@@ -147,7 +191,7 @@ the checks take the variant ``VARIANT`` (``base``) of the layout of
 by ``make release-1.1`` and ``make release-1.2`` under ``build/``, outside
 CI.
 
-5 Status of release 1.3
+6 Status of release 1.3
 =======================
 
 The closed items, each with its figure and run, are given in the following

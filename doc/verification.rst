@@ -257,3 +257,17 @@ change, and the record of the mutant runs gives their causes. No mutant of
 the default draw lies in the header's ``ERR_FRAME`` path. test=err_header
 adds 0.76 s to the runs, and its frame latency of 2,682 cycles, from frames
 of one pass, is now the bench's least latency figure.
+
+7 Checks of release 1.4
+=======================
+
+Release 1.4's revision and error flags are checked by the patched bench of
+``eco/bench.patch`` and ``eco/reset.patch``, which runs on the patched copy
+of the RTL under ``build/eco/src`` (``make eco-bench``). Every run compares
+``ID`` with revision 2 in its status packets and test-port reads. The runs
+frame_errors and err_header check each flag at its counter's first count,
+at saturation, after a core reset in mid-frame and in the first cycle after
+that reset ends, by the stream and by the test port in the same cycle, and
+the reset bench checks that the flags are known and 0 after reset. The new
+checks fail on release 1.3's RTL, and mutants and coverage on the patched
+copy hold release 1.3's figures (runs/eco_bench.rst).

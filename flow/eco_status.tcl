@@ -108,7 +108,9 @@ proc compare {first second} {
 
 # A net that gains a load, counted as connected so far. Copies without wires
 # on Metal5 or above come first, then the earliest, in steps of 0.5 ns of
-# release 1.3's latest arrival, then the nearest to the point.
+# release 1.3's latest arrival, then the nearest to the point. The core
+# reset's copies go by distance alone, since a far one broke the
+# capacitance limit of its buffer.
 proc pick_tap {signal sense x y} {
   set best {}
   foreach candidate [dict get $::candidates $signal] {
@@ -120,7 +122,8 @@ proc pick_tap {signal sense x y} {
       continue
     }
     lassign [centre [driver $net]] driver_x driver_y
-    set score [list [reaches_upper_metal $net] [expr {round([net_arrival $net] / 0.5)}] \
+    set early [expr {$signal eq "core_reset" ? 0 : round([net_arrival $net] / 0.5)}]
+    set score [list [reaches_upper_metal $net] $early \
                  [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
     if {$best eq "" || [compare $score [lindex $best 0]] < 0} {
       set best [list $score $net]
@@ -130,6 +133,21 @@ proc pick_tap {signal sense x y} {
     error "no copy of $signal with room for another load"
   }
   return [lindex $best 1]
+}
+
+proc load_centre {net} {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [centre [$iterm getInst]] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      incr count
+    }
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
 proc driver {net} {
@@ -214,36 +232,76 @@ foreach signal {cfg_high_zero cfg_low_zero cfg_low_one} {
 # The reply queue's read data is cut on a net in front of its shared
 # read-data net, at the place with the most setup slack among those that the
 # net search found valid and that have no wire on Metal5 or above. Each cut
-# takes an AND-OR gate, the control clusters' a21o_1: for STATUS the flag
-# ORed in while address 1 is read, for ID bit 1 the read of address 0. ID
-# bit 0 reads 1 in revision 1 and 0 in revision 2, so it is cut where its
-# sense is inverted. Each gate has its own select beside it, fed by buffered
-# copies of the output unit's decodes of the address halves.
+# takes an AND-OR built in one general cluster beside the cut's driver, an
+# a21oi_1 and an inverter: for STATUS the flag ORed in while address 1 is
+# read, for ID bit 1 the read of address 0. ID bit 0 reads 1 in revision 1
+# and 0 in revision 2, so it is cut where its sense is inverted. Each has
+# its own select gate in the same cluster, fed by buffered copies of the
+# output unit's decodes of the address halves. The control clusters'
+# a21o_1, 120 um and more from the cuts, missed setup by 0.19 ns on those
+# wires.
+# The general clusters' a21oi_1 that a cut can take, less those that an
+# earlier round left out
+set excluded_spares {}
+if {[info exists ::env(SPARE_EXCLUDE)] && [file exists $::env(SPARE_EXCLUDE)]} {
+  set file [open $::env(SPARE_EXCLUDE)]
+  set excluded_spares [read $file]
+  close $file
+}
+set free_and_or {}
+foreach inst [$block getInsts] {
+  if {[string match spare_g*_a21oi_1_* [$inst getName]] && [$inst getName] ni $excluded_spares} {
+    lappend free_and_or [list [$inst getName] {*}[centre $inst]]
+  }
+}
+
+# A cut's score is its slack in release 1.3 less 5 ps for every um of wire
+# from its driver to the nearest free a21oi_1 and on to its load, about what
+# a weak gate of the read path pays for it.
 foreach {bit flag} {0 {} 1 {} 5 flag_abandoned 6 flag_stray 7 flag_dropped} {
   set wanted [expr {$bit == 0 ? "-" : "+"}]
   set cut {}
-  set best_slack -1e9
+  set best_score -1e9
   foreach candidate [dict get $candidates insert\[$bit\]] {
     lassign $candidate polarity net
-    if {$polarity eq $wanted && ![reaches_upper_metal $net] && [net_slack $net] > $best_slack} {
+    if {$polarity ne $wanted || [reaches_upper_metal $net]} {
+      continue
+    }
+    lassign [centre [driver $net]] driver_x driver_y
+    lassign [load_centre $net] load_x load_y
+    set wire 1e9
+    foreach spare_cell $free_and_or {
+      lassign $spare_cell name x y
+      set length [expr {abs($x - $driver_x) + abs($y - $driver_y) + abs($x - $load_x) + abs($y - $load_y)}]
+      if {$length < $wire} {
+        set wire $length
+        set nearest $name
+      }
+    }
+    set score [expr {[net_slack $net] - 0.005 * $wire}]
+    if {$score > $best_score} {
       set cut $candidate
-      set best_slack [net_slack $net]
+      set best_score $score
+      set best_spare $nearest
+      set best_wire $wire
     }
   }
   if {$cut eq ""} {
     error "no place to cut the read data of bit $bit within Metal1 to Metal4"
   }
-  puts [format "read data bit %d cut at %s (%s), slack %.3f ns in release 1.3" $bit [[lindex $cut 1] getName] \
-          [lindex $cut 0] $best_slack]
+  set free_and_or [lsearch -all -inline -not -index 0 $free_and_or $best_spare]
+  puts [format "read data bit %d cut at %s (%s), slack %.3f ns in release 1.3, %.0f um of wire to %s" $bit \
+          [[lindex $cut 1] getName] [lindex $cut 0] [net_slack [lindex $cut 1]] $best_wire $best_spare]
   dict set candidates cut\[$bit\] [list $cut]
   set select gate:reply_select_$bit
   set low_half [expr {$bit < 2 ? "cfg_low_zero" : "cfg_low_one"}]
   set term [expr {$bit < 2 ? $select : "gate:$flag"}]
   lappend gates [list reply_select_$bit nor2_1 [list A gate:cfg_high_zero_copy B gate:${low_half}_copy] {}]
-  lappend gates [list reply_bit_$bit a21o_1 [list A1 $select A2 $term B1 old:cut\[$bit\]] [list loads:cut\[$bit\]]]
+  lappend gates [list reply_or_$bit a21oi_1 [list A1 $select A2 $term B1 old:cut\[$bit\]] {}]
+  lappend gates [list reply_bit_$bit inv_2 [list A gate:reply_or_$bit] [list loads:cut\[$bit\]]]
 }
 
-set output_pin {dfrbp_1 Q mux2_1 X a21o_1 X nand3_1 Y nand2_1 Y nor2_1 Y inv_2 Y buf_2 X}
+set output_pin {dfrbp_1 Q mux2_1 X a21oi_1 Y nand3_1 Y nand2_1 Y nor2_1 Y inv_2 Y buf_2 X}
 
 # -----------------------------------------------------------------------------
 # Places
@@ -282,20 +340,6 @@ proc anchor {connection} {
   return {}
 }
 
-proc load_centre {net} {
-  set x 0.0
-  set y 0.0
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [centre [$iterm getInst]] load_x load_y
-      set x [expr {$x + $load_x}]
-      set y [expr {$y + $load_y}]
-      incr count
-    }
-  }
-  return [list [expr {$x / $count}] [expr {$y / $count}]]
-}
 
 # A mux in a read path sits at its cut, which weighs as much as the
 # other connections together, so that the cut's wires stay short.
@@ -365,7 +409,7 @@ foreach gate $gates {
 # least slack, and within the selects, those of the reply queue. Spares
 # whose outputs the router could not reach in an earlier
 # round are left out, as are those taken already.
-set order {a21o_1 nand3_1 mux2_1 nor2_1 nand2_1 inv_2 buf_2 dfrbp_1}
+set order {a21oi_1 nand3_1 mux2_1 nor2_1 nand2_1 inv_2 buf_2 dfrbp_1}
 set spare [dict create]
 
 proc assign_spares {names} {
@@ -377,7 +421,7 @@ proc assign_spares {names} {
         set early [expr {[string match loads:* [lindex $drives 0]] || [string match reply_* $name]
                          || [string match tp_bit_* $name]}]
         if {$name in $names && $gate_type eq $type && $early == $first} {
-          set kind [expr {[regexp {^tp_status_low_[567]$} $name] ? " general" : ""}]
+          set kind [expr {[regexp {^(tp_status_low|reply_or)_[0-9]$} $name] ? " general" : ""}]
           puts $requests "$name $type [join [dict get $::place $name]]$kind"
         }
       }
@@ -410,11 +454,12 @@ proc assign_spares {names} {
   }
 }
 
-# Three rounds of requests. First the gates that fix a place: the reply
-# gates at their cuts, the flag flip-flops, the test-port muxes of bits 0
-# and 1, and one NAND3 for each test-port STATUS bit at its flip-flop, which
-# takes a general cluster for that bit. Second the gates beside them: each
-# reply select at its gate, the rest of each test-port STATUS bit in its
+# Three rounds of requests. First the gates that fix a place: an a21oi_1
+# for each reply cut at the cut's driver, the flag flip-flops, the
+# test-port muxes of bits 0 and 1, and one NAND3 for each test-port STATUS
+# bit at its flip-flop, each of which takes a general cluster for its bit.
+# Second the gates beside them: each reply bit's inverter and select in its
+# a21oi_1's cluster, the rest of each test-port STATUS bit in its
 # NAND3's cluster, and each decode copy at the driver of the decode net that
 # it will tap. Last the flags' NAND2 gates at their flip-flops.
 set second {}
@@ -423,7 +468,7 @@ foreach gate $gates {
   set name [lindex $gate 0]
   if {[string match *_next $name]} {
     lappend third $name
-  } elseif {[regexp {^(reply_select_[0-9]|tp_(select|flag|old|bit)_[567]|.*_copy)$} $name]} {
+  } elseif {[regexp {^(reply_(select|bit)_[0-9]|tp_(select|flag|old|bit)_[567]|.*_copy)$} $name]} {
     lappend second $name
   }
 }
@@ -436,11 +481,14 @@ foreach gate $gates {
   if {[regexp {^tp_status_low_([0-9])$} $name -> bit]} {
     dict set place $name [dict get $place tp_bit_$bit]
   }
+  if {[regexp {^reply_or_([0-9])$} $name -> bit]} {
+    dict set place $name [centre [driver [lindex [dict get $candidates cut\[$bit\]] 0 1]]]
+  }
 }
 assign_spares $first
 foreach name $second {
-  if {[regexp {^reply_select_([0-9])$} $name -> bit]} {
-    dict set place $name [centre [dict get $spare reply_bit_$bit]]
+  if {[regexp {^reply_(select|bit)_([0-9])$} $name -> kind bit]} {
+    dict set place $name [centre [dict get $spare reply_or_$bit]]
   } elseif {[regexp {^tp_(select|flag|old|bit)_([567])$} $name -> kind bit]} {
     dict set place $name [centre [dict get $spare tp_status_low_$bit]]
   }
@@ -591,6 +639,14 @@ foreach gate $gates {
     puts $file [join [list [$inst getName] [[$inst getMaster] getName] $cluster [[$iterm getMTerm] getName] \
                         [expr {$net eq "NULL" ? "" : [$net getName]}]] ,]
   }
+}
+close $file
+
+# The spare flip-flops hold the RTL's flag registers, under the names that
+# synthesis of the patched RTL gives them, for the equivalence job.
+set file [open $::env(REGISTER_MAP) w]
+foreach {gate register} {flag_abandoned abandoned_seen flag_stray stray_seen flag_dropped dropped_seen} {
+  puts $file "[[dict get $spare $gate] getName] u_regs.${register}\$_DFFE_PP0P_"
 }
 close $file
 

@@ -59,12 +59,35 @@ spare-2             dd4fe35  GDS          +0.16      0        ---       111     
 spare-3             a06c76e  GDS          +0.23      0        ---       16        0      4.308       spare_layout
 spare-record        a06c76e  sign-off     +0.217 so  0        +0.062    16        0      4.308       spare_layout
 release-1.3         e02f8ec  release      +0.217 so  0        +0.062    16        0      4.308       release_1_3
+eco14-1             ---      ECO GDS      -1.236     ---      +0.101    ---       0      4.308       eco_release_1_4
+eco14-2             ---      ECO GDS      -1.024     ---      +0.101    ---       2      4.308       eco_release_1_4
+eco14-3             ---      ECO GDS      -0.858     ---      +0.101    ---       0      4.308       eco_release_1_4
+eco14-4             ---      ECO GDS      -2.326     ---      +0.101    ---       0      4.308       eco_release_1_4
+eco14-5             ---      ECO GDS      -0.360     ---      +0.101    ---       0      4.308       eco_release_1_4
+eco14-6             ---      ECO GDS      -0.966     ---      +0.101    ---       0      4.308       eco_release_1_4
+eco14-7             ---      ECO GDS      -2.767     ---      +0.101    ---       0      4.308       eco_release_1_4
+eco14-8             ---      ECO GDS      -0.051     ---      +0.101    ---       0      4.308       eco_release_1_4
+eco14-9             ---      ECO GDS      -1.273     ---      +0.101    ---       0      4.308       eco_release_1_4
+eco14-10            13b4572  ECO GDS      +0.216     0        +0.101    ---       0      4.308       eco_release_1_4
+eco14-10 sign-off    13b4572  slack only   -0.130 so  ---      +0.062    ---       ---    ---         eco_release_1_4
+eco14-11            ---      slack only   -0.189 so  ---      +0.062    ---       0      4.308       eco_release_1_4
+eco14-12            ---      slack only   -0.241 so  ---      +0.062    ---       0      4.308       eco_release_1_4
+eco14-13            HEAD     slack only   -0.045 so  ---      +0.062    ---       0      4.308       eco_release_1_4
 ==================  =======  ===========  =========  =======  ========  ========  =====  ==========  ================
 
 In the eco row, the slacks are those of the ECO's new paths (make
 fill-timing without the fill), and the overflow column does not apply,
 since the stage routes only its own nets incrementally. eco-1 was the first
 decode, whose netlist the equivalence check left INCONCLUSIVE.
+
+The eco14 rows are the attempts at release 1.4's metal-only ECO on release
+1.3's rebuilt database, with slacks from the project's route check at the
+slow and fast corners, or from sign-off's slack check ("so", run with
+``--only slack,electrical,frozen``). Attempts 1 to 9 and 11 to 12 ran on
+working versions of the ECO scripts between commits af3e0dc and the commit
+of eco14-13, and their changes are recorded
+in runs/eco_release_1_4.rst. The area does not change, since no cell is
+added or moved.
 
 r13-base and spare-1 stopped at the clock check after the tree, on an
 insertion delay of 3.072 and 3.037 ns at the slow corner. spare-record ran

@@ -335,5 +335,11 @@ The check reads one DEF, so it cannot see the clock net that a used
 flip-flop had in release 1.3. A copy whose used flip-flop had its CLK moved
 from ``clknet_leaf_803_clk`` to ``clknet_leaf_802_clk``, another leaf of the
 tree, passed. Only a move off the tree, onto a tie net or behind a spare
-fails. No list from the ECO itself has been checked, and the option has been
-run on copies of the routed DEF only.
+fails. Sign-off's frozen check covers it, since it holds the clock tree's
+cells, places and sinks to release 1.3's.
+
+The ECO's own list was then checked on release 1.4's routed DEF (``make
+check-chains`` with ``SPARES_USED``, run eco14-10): 40 spares in use, 128
+pins on their listed nets, the three flag flip-flops clocked from the tree
+and reset from the core reset, every other spare tied, open and fixed, and
+no spare flip-flop in a chain. Every check passed.

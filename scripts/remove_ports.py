@@ -14,6 +14,8 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--port", action="append", required=True)
     parser.add_argument("--top", required=True)
+    parser.add_argument("--rename", metavar="FILE",
+                        help="lines of 'cell register': cells to give the RTL register names that they hold")
     args = parser.parse_args()
 
     with open(args.netlist) as source:
@@ -43,6 +45,19 @@ def main():
         wire = re.compile(r"^\s*wire\s+(?:\[[^\]]+\]\s*)?%s\s*;" % re.escape(port), re.MULTILINE)
         if len(wire.findall(body)) != 1:
             sys.exit("error: %s is also declared as a wire" % port)
+
+    # Cells that hold RTL registers under other names, such as the spare
+    # flip-flops of a metal-only ECO, take the registers' names, so that
+    # the equivalence job pairs them.
+    if args.rename:
+        for line in open(args.rename):
+            if not line.strip():
+                continue
+            cell, register = line.split()
+            instance = re.compile(r"(\bsg13g2_\w+\s+)%s(\s*\()" % re.escape(cell))
+            body, count = instance.subn(lambda match: "%s\\%s %s" % (match.group(1), register, match.group(2)), body)
+            if count != 1:
+                sys.exit("error: %s is %d cells, expected 1" % (cell, count))
 
     top = text[:header.start()] + "module %s(%s);" % (args.top, ", ".join(names)) + body + text[end:]
     with open(args.output, "w") as result:

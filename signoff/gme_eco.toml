@@ -18,12 +18,13 @@ def   = "build/flow/$run/results/ihp-sg13g2/gme/$variant/6_final.def"
 gds   = "build/flow/$run/results/ihp-sg13g2/gme/$variant/6_final.gds"
 
 # Release 1.3's routed and filled layout, rebuilt by make and checked
-# against releases/release_1_3.md5, is the start of the metal-only change,
-# which keeps to Metal1 to Metal4 and Via1 to Via3 with their fill.
+# against releases/release_1_3.md5, is the start of the metal-only change.
+# The change's layers are Metal1 to Metal4 and Via1 to Via3 with their
+# fill, so the layers above them are held unchanged with the base layers.
 [frozen]
 start  = "build/flow/$run/results/ihp-sg13g2/gme/base/6_final.def"
 keep   = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Via1", "Via2", "Via3"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # A metal-only change: no cell added, removed, resized or moved. The nets
 # rerouted are recorded.
@@ -84,7 +85,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # The virus run's fit phase, from 1,000 cycles after the last vector beat to
 # the first parameter beat
 [power]
-workload = "test=virus"
+workload = "test=virus,cases=cases"
 from_ns  = "fit_start_ns"
 to_ns    = "fit_end_ns"
 

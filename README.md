@@ -10,12 +10,33 @@ fit-relabel passes, and sends the layer parameters and a label for every
 ![Placed layout of release 1.3, spare-3, a06c76e](runs/gme_placed.png)
 
 The spare-cell clusters of release 1.3 are marked in
-[runs/gme_spares.png](runs/gme_spares.png).
+[runs/gme_spares.png](runs/gme_spares.png), and the region of release 1.4's
+metal-only change, with the spares in use and the rerouted nets, in
+[runs/gme_eco_region.png](runs/gme_eco_region.png).
 
 ## Targets and results
 
 Figures name the run (listed in `runs/README.rst`) and the commit that gave
-them. Release 1.3 is commit e02f8ec. It is a new base layout of the RTL of
+them.
+
+Release 1.4 is a metal-only ECO on release 1.3: `ID` reads revision 2
+(0x474D4502) and `STATUS` bits 5 to 7 flag abandoned frames, stray beats and
+dropped writes (doc/interface.rst, section 5). The RTL and bench change is a
+patch in `eco/` on a copy, the ECO stage is `make eco` (flow/README.rst,
+section 11), and its sign-off configuration is `signoff/gme_eco.toml`. It
+uses 45 spare cells and changes 100 nets on Metal1 to Metal4 and Via1 to
+Via3 with their fill. Sign-off's frozen check finds no cell added, removed,
+resized or moved and no change to the base layers, the clock tree, the pins,
+the outline or the layers from Via4 up. **Release 1.4 is not signed off:**
+sign-off's timing misses setup at the slow corner on one reply-queue
+read-data path through the change, by 0.045 ns in the last of 13 attempts
+(eco14-13), the project's equivalence job gives no verdict on an ECO
+netlist, and the whole release run has not been run on the ECO.
+Both stand in `signoff/pending`, and runs/eco_release_1_4.rst records the
+attempts. The masks it changes are those of Metal1 to Metal4, Via1 to Via3
+and their fill.
+
+Release 1.3 is commit e02f8ec. It is a new base layout of the RTL of
 release 1.2, from synthesis to GDS, with 3,399 spare cells in 177 clusters
 for later changes in the metal layers alone (flow/README.rst, section 8;
 doc/integration.rst, section 6). The outline and every pin are those of
