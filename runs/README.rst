@@ -72,7 +72,7 @@ eco14-10            13b4572  ECO GDS      +0.216     0        +0.101    ---     
 eco14-10 sign-off    13b4572  slack only   -0.130 so  ---      +0.062    ---       ---    ---         eco_release_1_4
 eco14-11            ---      slack only   -0.189 so  ---      +0.062    ---       0      4.308       eco_release_1_4
 eco14-12            ---      slack only   -0.241 so  ---      +0.062    ---       0      4.308       eco_release_1_4
-eco14-13            HEAD     slack only   -0.045 so  ---      +0.062    ---       0      4.308       eco_release_1_4
+eco14-13            2b675bf  slack only   -0.045 so  ---      +0.062    ---       0      4.308       eco_release_1_4
 ==================  =======  ===========  =========  =======  ========  ========  =====  ==========  ================
 
 In the eco row, the slacks are those of the ECO's new paths (make
