@@ -132,14 +132,16 @@ make ci
 ```
 
 runs the sign-off command's lock, design and bench checks and its mutants,
-lays out the current RTL from synthesis to GDS, and runs the project's
-checks of the placed and routed layout and its netlists (floorplan and spare
-cells, chains, route, equivalence, reset, netlist BIST, scan shift, clock
-tree and fill timing). From a clean clone of e02f8ec with an empty HOME it
-passed all 13 steps in 23 minutes, beside the release run, and its final
-netlist and DEF were the same, file for file, as those of spare-3. The
+lays out the current RTL (release 1.3) from synthesis to GDS, and runs the
+project's checks of the placed and routed layout and its netlists
+(floorplan and spare cells, chains, route, equivalence, reset, netlist BIST,
+scan shift, clock tree and fill timing). From a clean clone of 2b675bf with
+an empty HOME it passed all 13 steps in 14 minutes, beside an ECO run. The
+ECO stage of release 1.4 (about 20 minutes in up to twelve routing rounds)
+and its checks do not fit CI's 30 minutes with the base layout, so they run
+in `make eco`, `make eco-checks` and `make signoff`. The
 rebuilds of releases 1.1 and 1.2 and the long bench run `make bench-long`
 (24 minutes) are left out of CI. `make signoff` rebuilds every result from
 a clean checkout, including release 1.2 for the frozen check and the views,
 and runs the project's checks, the kit's density deck, the long bench run
-and the whole sign-off. It ran from a clean checkout of e02f8ec as one command, in 103 minutes beside CI, and gave the release run release-1.3.
+and the whole sign-off. It ran from a clean checkout of e02f8ec as one command, in 103 minutes beside CI, and gave the release run release-1.3; that command is now `make signoff-1.3`. `make signoff` now builds release 1.3 with `make release-1.3`, the ECO with `make eco` and `make eco-checks`, and runs sign-off on `signoff/gme_eco.toml`; it has not been run as one command from a clean checkout.
