@@ -136,13 +136,5 @@ puts "FACT routed_nets $routed"
 check_setup -unconstrained_endpoints
 puts "FACT unconstrained_end"
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(SPEF_FILE)
-read_spef $::env(SPEF_FILE)
-
-# Worst slack over both corners
-puts "FACT slack_corner slow_and_fast"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-puts "FACT end"
+# Extraction and timing follow in a session of their own, from this DEF
+write_def $::env(DEF_FILE)
