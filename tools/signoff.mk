@@ -102,6 +102,11 @@ equivalence: $(if $(filter $(ROUTED_NETLIST),$(EQUIVALENCE_NETLIST)),routed-netl
 # -----------------------------------------------------------------------------
 
 ROUTE_CHECK_DIR = $(CHECK_DIR)/route
+
+# The route check times the layout from its DEF in OpenROAD, whose
+# extraction matches sign-off's.
+TIMER = openroad
+
 # The constraints that the flow itself read, as copied into its results.
 ROUTE_SDC      ?= $(RESULTS_DIR)/1_2_yosys.sdc
 ROUTE_DRC      ?= $(REPORTS_DIR)/5_route_drc.rpt
@@ -116,11 +121,15 @@ check-route:
 	database=$${ROUTE_DATABASE:-$$database}; \
 	test -f $$database || { echo "no routed database in $(RESULTS_DIR)"; exit 1; }; \
 	cd $(PROJECT_DIR) && DATABASE=$$database SDC_FILE=$(ROUTE_SDC) \
-	  SLOW_LIB_FILES="$(LIBS_slow)" FAST_LIB_FILES="$(LIBS_fast)" \
-	  RCX_RULES=$(RCX_RULES) SPEF_FILE=$(ROUTE_CHECK_DIR)/routed.spef \
+	  SLOW_LIB_FILES="$(LIBS_slow)" FAST_LIB_FILES="$(LIBS_fast)" DEF_FILE=$(ROUTE_CHECK_DIR)/routed.def \
 	  $(LAYOUT) -threads $(CHECK_THREADS) -exit scripts/route_facts.tcl > $(ROUTE_CHECK_DIR)/facts.log 2>&1 \
 	  || { grep "^FAULT" $(ROUTE_CHECK_DIR)/facts.log | head -n 20; tail -n 5 $(ROUTE_CHECK_DIR)/facts.log; \
 	       echo "ROUTE CHECK FAIL: the session on the database did not finish"; exit 1; }
+	cd $(PROJECT_DIR) && SDC_FILE=$(ROUTE_SDC) DEF_FILE=$(ROUTE_CHECK_DIR)/routed.def \
+	  SLOW_LIB_FILES="$(LIBS_slow)" FAST_LIB_FILES="$(LIBS_fast)" \
+	  RCX_RULES=$(RCX_RULES) SPEF_FILE=$(ROUTE_CHECK_DIR)/routed.spef \
+	  $(TIMER) -no_splash -threads $(CHECK_THREADS) -exit scripts/route_timing.tcl >> $(ROUTE_CHECK_DIR)/facts.log 2>&1 \
+	  || { tail -n 5 $(ROUTE_CHECK_DIR)/facts.log; echo "ROUTE CHECK FAIL: the timing session did not finish"; exit 1; }
 	cd $(PROJECT_DIR) && python3 scripts/check_route.py --facts $(ROUTE_CHECK_DIR)/facts.log \
 	  --drc $(ROUTE_DRC) --pending $(PENDING)
 
