@@ -71,6 +71,7 @@ foreach name $names {
 # -----------------------------------------------------------------------------
 
 set removed [dict create]
+set cleared {}
 set kept 0
 foreach fill [$block getFills] {
   set layer [[$fill getTechLayer] getName]
@@ -99,11 +100,80 @@ foreach fill [$block getFills] {
       error "fill on $layer lies in the way of the ECO's wires"
     }
     dict incr removed $layer
+    lappend cleared [list $layer $x1 $y1 $x2 $y2]
     odb::dbFill_destroy $fill
   } else {
     incr kept
   }
 }
 puts "fill removed: [dict get [dict merge {Metal2 0 Metal3 0 Metal4 0} $removed]], kept $kept"
+
+# -----------------------------------------------------------------------------
+# Fill redrawn
+# -----------------------------------------------------------------------------
+
+# Smaller fill is drawn inside the outline of each removed shape, in the
+# sizes of flow/fill.json, largest first, wherever it keeps 0.42 um from the
+# new wires and from the fill drawn here. Inside the old outline it keeps
+# its distance from all other metal too, as the old shape did.
+set file  [open [file join [file dirname [info script]] fill.json]]
+set rules [read $file]
+close $file
+set step  [expr {round(0.25 * $dbu)}]
+set drawn [dict create]
+set tech  [ord::get_db_tech]
+
+proc clashes {layer x1 y1 x2 y2} {
+  for {set column [expr {$x1 / $::bin}]} {$column <= $x2 / $::bin} {incr column} {
+    for {set row [expr {$y1 / $::bin}]} {$row <= $y2 / $::bin} {incr row} {
+      foreach table {::shapes ::drawn_grown} {
+        if {![dict exists [set $table] "$layer $column $row"]} {
+          continue
+        }
+        foreach grown [dict get [set $table] "$layer $column $row"] {
+          lassign $grown left bottom right top
+          if {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set drawn_grown [dict create]
+foreach shape $cleared {
+  lassign $shape layer left bottom right top
+  if {![regexp "\"$layer\": \{\[^\}\]*\"non-opc\": \{(\[^\}\]*)\}" $rules -> sizes]
+      || ![regexp {"width":\s*\[([^\]]*)\]} $sizes -> widths]
+      || ![regexp {"height":\s*\[([^\]]*)\]} $sizes -> heights]} {
+    error "no fill sizes for $layer in fill.json"
+  }
+  set layer_object [$tech findLayer $layer]
+  foreach width [split [string map {" " ""} $widths] ,] height [split [string map {" " ""} $heights] ,] {
+    set width  [expr {round($width * $dbu)}]
+    set height [expr {round($height * $dbu)}]
+    for {set y $bottom} {$y + $height <= $top} {incr y $step} {
+      for {set x $left} {$x + $width <= $right} {incr x $step} {
+        if {[clashes $layer $x $y [expr {$x + $width}] [expr {$y + $height}]]} {
+          continue
+        }
+        odb::dbFill_create $block 0 0 $layer_object $x $y [expr {$x + $width}] [expr {$y + $height}]
+        dict incr drawn $layer
+        set x1 [expr {$x - $spacing}]
+        set y1 [expr {$y - $spacing}]
+        set x2 [expr {$x + $width + $spacing}]
+        set y2 [expr {$y + $height + $spacing}]
+        for {set column [expr {$x1 / $bin}]} {$column <= $x2 / $bin} {incr column} {
+          for {set row [expr {$y1 / $bin}]} {$row <= $y2 / $bin} {incr row} {
+            dict lappend drawn_grown "$layer $column $row" [list $x1 $y1 $x2 $y2]
+          }
+        }
+      }
+    }
+  }
+}
+puts "fill drawn: [dict get [dict merge {Metal2 0 Metal3 0 Metal4 0} $drawn]]"
 
 write_db $::env(FILLED_DATABASE)

@@ -7,19 +7,24 @@
 # change is made from spare cells alone. Three spare flip-flops hold the
 # flags, each set through a NAND2 of its own Q_N and the complement of the
 # event that makes its counter count. The read data of both read paths is
-# patched for ID bits 0 and 1 and STATUS bits 5 to 7: a mux in front of each
+# patched for ID bits 0 and 1 and STATUS bits 5 to 7: a gate in front of each
 # test-port read flip-flop and an AND-OR gate on a net in front of each bit
 # of the reply queue's read data. Nothing but wires changes.
 
 read_db $::env(START_DATABASE)
 
-# Timing of release 1.3 at the slow corner, from its extracted wires, so
-# that the cuts and taps go where the paths have room
+# Timing of release 1.3 at the slow corner, so that the cuts and taps go
+# where the paths have room. Its extracted wires are scaled as sign-off
+# scales them, since unscaled they read up to 0.4 ns of slack too much on
+# the read paths.
 foreach library $::env(SLOW_LIB_FILES) {
   read_liberty $library
 }
-read_sdc  $::env(START_SDC)
-read_spef $::env(START_SPEF)
+read_sdc $::env(START_SDC)
+source $::env(PROJECT_DIR)/scripts/extract_scaled.tcl
+set start_spef [file join [file dirname $::env(ECO_NETS)] start_slow.spef]
+scale_spef $::env(START_SPEF) $start_spef 1.12
+read_spef $start_spef
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -199,8 +204,14 @@ set gates {
   {tp_low_one          nor2_1  {A low:tp_middle_zero B low:tp_bottom_one} {}}
   {tp_read_id          nor2_1  {A low:tp_read_id B low:tp_acted} {}}
   {tp_bit_0            mux2_1  {A0 old:u_regs.tp_rdata[0] A1 tie S gate:tp_read_id} {d:u_regs.tp_rdata[0]}}
-  {tp_bit_1            mux2_1  {A0 old:u_regs.tp_rdata[1] A1 gate:tp_read_id S gate:tp_read_id} {d:u_regs.tp_rdata[1]}}
+  {tp_id_1             nor2_1  {A gate:tp_read_id B old:u_regs.tp_rdata[1]} {}}
+  {tp_bit_1            inv_2   {A gate:tp_id_1} {d:u_regs.tp_rdata[1]}}
 }
+
+# ID bit 1 is an OR of the read of address 0 into the old data, a NOR2 and
+# an inverter side by side. A mux with the select on its data input as well
+# timed 0.2 ns apart in the layout's timer and in sign-off's, whose arcs
+# from the select differ.
 
 # Each test-port STATUS bit is built in one general cluster, next to its
 # read flip-flop: the decode of address 1 (NAND3, NOR2) and the flag ORed
@@ -255,9 +266,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A cut's score is its slack in release 1.3 less 5 ps for every um of wire
-# from its driver to the nearest free a21oi_1 and on to its load, about what
-# a weak gate of the read path pays for it.
+# A cut's score is its slack in release 1.3 less the delay of the wire that
+# it adds, at about 1.5 ps a um for a gate of drive 1 at the slow corner and
+# less for stronger ones. The cut's driver then drives the wire to the
+# a21oi_1 in place of its old wire, and the inverter (drive 2) drives the
+# wire on to the old loads, so a cut behind a weak gate with a long wire
+# gains. Scored by distance alone, bit 7 was cut in front of a buf_1 that
+# then drove 58 fF from the end of the new wire.
+proc drive {inst} {
+  if {[regexp {_([0-9]+)$} [[$inst getMaster] getName] -> strength]} {
+    return $strength
+  }
+  return 1
+}
+
 foreach {bit flag} {0 {} 1 {} 5 flag_abandoned 6 flag_stray 7 flag_dropped} {
   set wanted [expr {$bit == 0 ? "-" : "+"}]
   set cut {}
@@ -267,31 +289,32 @@ foreach {bit flag} {0 {} 1 {} 5 flag_abandoned 6 flag_stray 7 flag_dropped} {
     if {$polarity ne $wanted || [reaches_upper_metal $net]} {
       continue
     }
-    lassign [centre [driver $net]] driver_x driver_y
+    set driver [driver $net]
+    lassign [centre $driver] driver_x driver_y
     lassign [load_centre $net] load_x load_y
-    set wire 1e9
+    set old_wire [expr {abs($driver_x - $load_x) + abs($driver_y - $load_y)}]
+    set strength [drive $driver]
     foreach spare_cell $free_and_or {
       lassign $spare_cell name x y
-      set length [expr {abs($x - $driver_x) + abs($y - $driver_y) + abs($x - $load_x) + abs($y - $load_y)}]
-      if {$length < $wire} {
-        set wire $length
-        set nearest $name
+      set to_spare [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      set to_load  [expr {abs($x - $load_x) + abs($y - $load_y)}]
+      set added [expr {0.0015 * (($to_spare - $old_wire) / $strength + $to_load / 2.0)}]
+      set score [expr {[net_slack $net] - $added}]
+      if {$score > $best_score} {
+        set cut $candidate
+        set best_score $score
+        set best_spare $name
+        set best_added $added
       }
-    }
-    set score [expr {[net_slack $net] - 0.005 * $wire}]
-    if {$score > $best_score} {
-      set cut $candidate
-      set best_score $score
-      set best_spare $nearest
-      set best_wire $wire
     }
   }
   if {$cut eq ""} {
     error "no place to cut the read data of bit $bit within Metal1 to Metal4"
   }
   set free_and_or [lsearch -all -inline -not -index 0 $free_and_or $best_spare]
-  puts [format "read data bit %d cut at %s (%s), slack %.3f ns in release 1.3, %.0f um of wire to %s" $bit \
-          [[lindex $cut 1] getName] [lindex $cut 0] [net_slack [lindex $cut 1]] $best_wire $best_spare]
+  dict set chosen_and_or $bit $best_spare
+  puts [format "read data bit %d cut at %s (%s), slack %.3f ns in release 1.3, wire adds %.3f ns by %s" $bit \
+          [[lindex $cut 1] getName] [lindex $cut 0] [net_slack [lindex $cut 1]] $best_added $best_spare]
   dict set candidates cut\[$bit\] [list $cut]
   set select gate:reply_select_$bit
   set low_half [expr {$bit < 2 ? "cfg_low_zero" : "cfg_low_one"}]
@@ -455,11 +478,12 @@ proc assign_spares {names} {
 }
 
 # Three rounds of requests. First the gates that fix a place: an a21oi_1
-# for each reply cut at the cut's driver, the flag flip-flops, the
-# test-port muxes of bits 0 and 1, and one NAND3 for each test-port STATUS
-# bit at its flip-flop, each of which takes a general cluster for its bit.
-# Second the gates beside them: each reply bit's inverter and select in its
-# a21oi_1's cluster, the rest of each test-port STATUS bit in its
+# for each reply cut, the one that its score chose, the flag flip-flops, the
+# test-port mux of bit 0 and inverter of bit 1, and one NAND3 for each
+# test-port STATUS bit at its flip-flop, each of which takes a general
+# cluster for its bit. Second the gates beside them: each reply bit's
+# inverter and select in its a21oi_1's cluster, the NOR2 of ID bit 1 beside
+# its inverter, the rest of each test-port STATUS bit in its
 # NAND3's cluster, and each decode copy at the driver of the decode net that
 # it will tap. Last the flags' NAND2 gates at their flip-flops.
 set second {}
@@ -468,7 +492,7 @@ foreach gate $gates {
   set name [lindex $gate 0]
   if {[string match *_next $name]} {
     lappend third $name
-  } elseif {[regexp {^(reply_(select|bit)_[0-9]|tp_(select|flag|old|bit)_[567]|.*_copy)$} $name]} {
+  } elseif {[regexp {^(reply_(select|bit)_[0-9]|tp_(select|flag|old|bit)_[567]|tp_id_1|.*_copy)$} $name]} {
     lappend second $name
   }
 }
@@ -482,7 +506,7 @@ foreach gate $gates {
     dict set place $name [dict get $place tp_bit_$bit]
   }
   if {[regexp {^reply_or_([0-9])$} $name -> bit]} {
-    dict set place $name [centre [driver [lindex [dict get $candidates cut\[$bit\]] 0 1]]]
+    dict set place $name [centre [$block findInst [dict get $chosen_and_or $bit]]]
   }
 }
 assign_spares $first
@@ -491,6 +515,8 @@ foreach name $second {
     dict set place $name [centre [dict get $spare reply_or_$bit]]
   } elseif {[regexp {^tp_(select|flag|old|bit)_([567])$} $name -> kind bit]} {
     dict set place $name [centre [dict get $spare tp_status_low_$bit]]
+  } elseif {$name eq "tp_id_1"} {
+    dict set place $name [centre [dict get $spare tp_bit_1]]
   }
 }
 assign_spares $second
