@@ -7,7 +7,9 @@
 # wire before extraction, so that each signal wire sees it as grounded
 # metal, which loads the wire at least as much as the floating fill does.
 # With FILL=none the same extraction runs without it, for the difference.
-# Inputs come from the environment: DATABASE, CORNER (slow or fast), FILL,
+# It reads the layout's DEF in OpenROAD, whose extraction gives sign-off's
+# wire capacitance. Inputs come from the environment: DEF_FILE, CORNER
+# (slow or fast), FILL,
 # RCX_RULES, CAP_SCALE (sign-off's capacitance scale of the corner), SPEF
 # (a scratch file), REPORT and optionally THROUGH, a pin pattern whose
 # paths are reported apart. One corner is loaded a session. With the fill
@@ -25,7 +27,8 @@ read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
   read_liberty $sram/lib/${macro}_$macro_corner.lib
 }
-read_db $::env(DATABASE)
+source flow/eco_views.tcl
+read_def $::env(DEF_FILE)
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
@@ -36,7 +39,7 @@ set block [ord::get_db_block]
 set fills [$block getFills]
 puts "fill shapes in the database: [llength $fills]"
 if {[llength $fills] == 0} {
-  puts "FAIL no metal fill in $::env(DATABASE)"
+  puts "FAIL no metal fill in $::env(DEF_FILE)"
   exit 1
 }
 
