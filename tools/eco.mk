@@ -17,7 +17,7 @@ ECO_INPUT_FILES = $(wildcard $(PROJECT_DIR)/flow/eco_*.tcl) \
                   $(PROJECT_DIR)/scripts/spare_cells.py $(PROJECT_DIR)/scripts/check_floorplan.py \
                   $(PROJECT_DIR)/tools/eco.mk $(PROJECT_DIR)/releases/release_1_3.md5
 
-.PHONY: release-1.3 release-1.3-checksums eco-synth eco eco-checks eco-picture
+.PHONY: release-1.3 release-1.3-checksums eco-synth eco eco-netlist-equivalence eco-checks eco-picture
 
 # -----------------------------------------------------------------------------
 # Release 1.3
@@ -108,9 +108,28 @@ ECO_CHECK_SETTINGS = VARIANT=eco SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL
                      SPARES_USED=$(ECO_RESULTS)/spares_used.csv EQUIVALENCE_MAP=$(ECO_RESULTS)/register_map.txt \
                      EQUIVALENCE_RESET="rst_n: 0, tp_rst_n: 0"
 
+# The project's equivalence job gives no verdict on the ECO's netlist
+# (signoff/pending), so a netlist-to-netlist proof against the patched RTL's
+# synthesis stands in for it here. The dropped-write flag is set from the
+# counter's enable, which holds only below saturation, so the proof takes
+# the invariant that the flag is set exactly while the counter is not zero,
+# and proves it too.
+ECO_PROOF_DIR = $(PROJECT_DIR)/build/signoff_tools/eco/netlist_equivalence
+
+eco-netlist-equivalence: eco eco-synth
+	rm -rf $(ECO_PROOF_DIR)
+	mkdir -p $(dir $(ECO_PROOF_DIR))
+	cd $(PROJECT_DIR) && python3 scripts/netlist_equivalence.py --reference $(ECO_SYNTH_DIR)/gme.v \
+	  --implementation $(ECO_RESULTS)/6_final.v --register-map $(ECO_RESULTS)/register_map.txt \
+	  --liberty $(ECO_LIBERTY) \
+	  $(foreach macro,$(KIT_MACROS),--macro-liberty $(KIT_SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib) \
+	  --invariant u_regs.dropped_seen=u_regs.dropped_writes --output $(ECO_PROOF_DIR) \
+	  > $(ECO_PROOF_DIR).log 2>&1; status=$$?; tail -n 1 $(ECO_PROOF_DIR).log; exit $$status
+
 eco-checks: eco eco-synth
 	$(MAKE) -f $(PROJECT_DIR)/Makefile $(ECO_CHECK_SETTINGS) -o finish -o synth \
-	  check-chains check-route equivalence reset-x netlist-bist scan-shift clock-check fill-timing
+	  check-chains check-route reset-x netlist-bist scan-shift clock-check fill-timing
+	$(MAKE) -f $(PROJECT_DIR)/Makefile eco-netlist-equivalence
 
 # The ECO's region with the spares in use and the rerouted nets
 eco-picture: eco

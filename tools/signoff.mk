@@ -176,28 +176,37 @@ endef
 # Sign-off extracts the wires without the metal fill. The functional mode is
 # timed at the slow and the fast corner with the fill extracted as grounded
 # metal, which bounds its load, and without it, for the difference. One
-# session each; the check fails when a slack with the fill is negative or
-# when the database holds no fill. Paths through FILL_THROUGH, such as an
-# ECO's new cells, are reported apart.
-FILL_DIR       = $(CHECK_DIR)/fill
-FILL_DATABASE ?= $(RESULTS_DIR)/6_final.odb
-FILL_THROUGH  ?=
+# session each, from the layout's DEF, side by side; the check fails when a
+# slack with the fill is negative or when the layout holds no fill. Paths
+# through FILL_THROUGH, such as an ECO's new cells, are reported apart.
+FILL_DIR      = $(CHECK_DIR)/fill
+FILL_DEF     ?= $(RESULTS_DIR)/6_final.def
+FILL_THROUGH ?=
 
 fill-timing:
-	test -f $(FILL_DATABASE) || { echo "no $(FILL_DATABASE)"; exit 1; }
+	test -f $(FILL_DEF) || { echo "no $(FILL_DEF)"; exit 1; }
 	mkdir -p $(FILL_DIR)
+	sessions=""; \
+	for corner in slow fast; do \
+	  for fill in none ground; do \
+	    (cd $(PROJECT_DIR) && DEF_FILE=$(FILL_DEF) CORNER=$$corner FILL=$$fill RCX_RULES=$(RCX_RULES) THROUGH="$(FILL_THROUGH)" \
+	      CAP_SCALE=$$(if [ $$corner = slow ]; then echo $(CAP_SCALE_slow); else echo $(CAP_SCALE_fast); fi) \
+	      SPEF=$(FILL_DIR)/$${corner}_$$fill.spef REPORT=$(FILL_DIR)/$${corner}_$$fill.rpt \
+	      $(TIMER) -no_splash -threads 2 -exit scripts/fill_timing.tcl > $(FILL_DIR)/$${corner}_$$fill.log 2>&1) & \
+	    sessions="$$sessions $$!"; \
+	  done; \
+	done; \
+	status=0; \
+	for session in $$sessions; do wait $$session || status=1; done; \
 	for corner in slow fast; do \
 	  for fill in none ground; do \
 	    log=$(FILL_DIR)/$${corner}_$$fill.log; \
-	    (cd $(PROJECT_DIR) && DATABASE=$(FILL_DATABASE) CORNER=$$corner FILL=$$fill RCX_RULES=$(RCX_RULES) THROUGH="$(FILL_THROUGH)" \
-	      CAP_SCALE=$$(if [ $$corner = slow ]; then echo $(CAP_SCALE_slow); else echo $(CAP_SCALE_fast); fi) \
-	      SPEF=$(FILL_DIR)/$${corner}_$$fill.spef REPORT=$(FILL_DIR)/$${corner}_$$fill.rpt \
-	      $(LAYOUT) -threads $(CHECK_THREADS) -exit scripts/fill_timing.tcl > $$log 2>&1) \
-	      || { grep -E "^(FAIL|corner)" $$log || tail -n 20 $$log; exit 1; }; \
-	    grep "^corner" $$log || { echo "no slack in $$log"; exit 1; }; \
-	    [ -z "$(FILL_THROUGH)" ] || grep -q "^corner .* through" $$log || { echo "no slack through $(FILL_THROUGH) in $$log"; exit 1; }; \
+	    grep -E "^(FAIL|corner)" $$log || { tail -n 20 $$log; status=1; }; \
+	    grep -q "^corner" $$log || { echo "no slack in $$log"; status=1; }; \
+	    [ -z "$(FILL_THROUGH)" ] || grep -q "^corner .* through" $$log || { echo "no slack through $(FILL_THROUGH) in $$log"; status=1; }; \
 	  done; \
-	done
+	done; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Density
