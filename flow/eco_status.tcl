@@ -202,14 +202,18 @@ set gates {
   {dropped_next        nand2_1 {A inverse:flag_dropped B low:cfg_drop} {}}
 
   {tp_low_one          nor2_1  {A low:tp_middle_zero B low:tp_bottom_one} {}}
+  {tp_low_one_drive    buf_2   {A gate:tp_low_one} {}}
   {tp_read_id          nor2_1  {A low:tp_read_id B low:tp_acted} {}}
-  {tp_bit_0            mux2_1  {A0 old:u_regs.tp_rdata[0] A1 tie S gate:tp_read_id} {d:u_regs.tp_rdata[0]}}
-  {tp_id_1             nor2_1  {A gate:tp_read_id B old:u_regs.tp_rdata[1]} {}}
+  {tp_read_id_drive    buf_2   {A gate:tp_read_id} {}}
+  {tp_bit_0            mux2_1  {A0 old:u_regs.tp_rdata[0] A1 tie S gate:tp_read_id_drive} {d:u_regs.tp_rdata[0]}}
+  {tp_id_1             nor2_1  {A gate:tp_read_id_drive B old:u_regs.tp_rdata[1]} {}}
   {tp_bit_1            inv_2   {A gate:tp_id_1} {d:u_regs.tp_rdata[1]}}
 }
 
-# ID bit 1 is an OR of the read of address 0 into the old data, a NOR2 and
-# an inverter side by side. A mux with the select on its data input as well
+# The decodes of the reads of addresses 0 and 1 reach their bits through a
+# buffer beside each NOR2, since a NOR2 alone took 1.33 to 1.50 ns to drive
+# the 110 fF of wire to the bits' clusters. ID bit 1 is an OR of it into the old data, a NOR2 and an inverter
+# side by side. A mux with the select on its data input as well
 # timed 0.2 ns apart in the layout's timer and in sign-off's, whose arcs
 # from the select differ.
 
@@ -225,7 +229,7 @@ foreach signal {tp_high_zero tp_read} {
   lappend gates [list ${signal}_copy buf_2 [list A net:$signal] {}]
 }
 foreach {bit flag} {5 flag_abandoned 6 flag_stray 7 flag_dropped} {
-  lappend gates [list tp_status_low_$bit nand3_1 [list A gate:tp_high_zero_copy B gate:tp_low_one C gate:tp_read_copy] {}]
+  lappend gates [list tp_status_low_$bit nand3_1 [list A gate:tp_high_zero_copy B gate:tp_low_one_drive C gate:tp_read_copy] {}]
   lappend gates [list tp_select_$bit nor2_1 [list A gate:tp_status_low_$bit B low:tp_acted] {}]
   lappend gates [list tp_flag_$bit nand2_1 [list A gate:tp_select_$bit B gate:$flag] {}]
   lappend gates [list tp_old_$bit inv_2 [list A old:u_regs.tp_rdata\[$bit\]] {}]
@@ -483,16 +487,17 @@ proc assign_spares {names} {
 # test-port STATUS bit at its flip-flop, each of which takes a general
 # cluster for its bit. Second the gates beside them: each reply bit's
 # inverter and select in its a21oi_1's cluster, the NOR2 of ID bit 1 beside
-# its inverter, the rest of each test-port STATUS bit in its
-# NAND3's cluster, and each decode copy at the driver of the decode net that
-# it will tap. Last the flags' NAND2 gates at their flip-flops.
+# its inverter, the buffers of the address decodes beside their NOR2, the
+# rest of each test-port STATUS bit in its NAND3's cluster, and each decode copy
+# at the driver of the decode net that it will tap. Last the flags' NAND2
+# gates at their flip-flops.
 set second {}
 set third {}
 foreach gate $gates {
   set name [lindex $gate 0]
   if {[string match *_next $name]} {
     lappend third $name
-  } elseif {[regexp {^(reply_(select|bit)_[0-9]|tp_(select|flag|old|bit)_[567]|tp_id_1|.*_copy)$} $name]} {
+  } elseif {[regexp {^(reply_(select|bit)_[0-9]|tp_(select|flag|old|bit)_[567]|tp_id_1|tp_(read_id|low_one)_drive|.*_copy)$} $name]} {
     lappend second $name
   }
 }
@@ -517,6 +522,8 @@ foreach name $second {
     dict set place $name [centre [dict get $spare tp_status_low_$bit]]
   } elseif {$name eq "tp_id_1"} {
     dict set place $name [centre [dict get $spare tp_bit_1]]
+  } elseif {[regexp {^(tp_read_id|tp_low_one)_drive$} $name -> driven]} {
+    dict set place $name [centre [dict get $spare $driven]]
   }
 }
 assign_spares $second
