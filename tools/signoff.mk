@@ -144,15 +144,19 @@ CAP_SCALE_slow    = 1.12
 CAP_SCALE_typical = 1.0
 CAP_SCALE_fast    = 0.88
 
+# The constraints that the layout closed against. An ECO's variant keeps
+# its start's, which the stage copies as 6_1_fill.sdc.
+FINAL_SDC ?= $(RESULTS_DIR)/6_final.sdc
+
 views:
-	for file in 6_final.odb 6_final.gds 6_final.v 6_final.sdc; do \
-	  test -f $(RESULTS_DIR)/$$file || { echo "no $$file in $(RESULTS_DIR)"; exit 1; }; \
+	for file in $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v $(FINAL_SDC); do \
+	  test -f $$file || { echo "no $$file"; exit 1; }; \
 	done
 	mkdir -p $(VIEWS_DIR) $(CHECK_DIR)/views
 	cp $(RESULTS_DIR)/6_final.gds $(VIEWS_DIR)/gme.gds
 	cp $(RESULTS_DIR)/6_final.v $(VIEWS_DIR)/gme.v
-	cp $(RESULTS_DIR)/6_final.sdc $(VIEWS_DIR)/gme.sdc
-	grep -v '^set_driving_cell' $(RESULTS_DIR)/6_final.sdc > $(CHECK_DIR)/views/gme_no_driver.sdc
+	cp $(FINAL_SDC) $(VIEWS_DIR)/gme.sdc
+	grep -v '^set_driving_cell' $(FINAL_SDC) > $(CHECK_DIR)/views/gme_no_driver.sdc
 	$(foreach corner,$(VIEW_CORNERS),\
 	  cd $(PROJECT_DIR) && DATABASE=$(RESULTS_DIR)/6_final.odb VIEW_CORNER=$(corner) \
 	    VIEW_LIB_FILES="$(LIBS_$(corner))" VIEW_SDC=$(CHECK_DIR)/views/gme_no_driver.sdc RCX_RULES=$(RCX_RULES) \
