@@ -120,7 +120,7 @@ signoff-run:
 
 signoff: eco eco-checks
 	$(MAKE) -f $(PROJECT_DIR)/Makefile $(ECO_CHECK_SETTINGS) CONFIG=$(ECO_CONFIG) SIGNOFF_NAME=eco \
-	  SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" -o finish views signoff-run
+	  FINAL_SDC=$(ECO_RESULTS)/6_1_fill.sdc SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" -o finish views signoff-run
 
 signoff-1.3: release-1.2 synth finish views check-floorplan $(LAYOUT_CHECKS)
 	$(MAKE) -f $(PROJECT_DIR)/Makefile SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" signoff-run
