@@ -33,9 +33,9 @@
      end
    end
 +
-+  // Error flags of STATUS. Each flag is set by the event that makes its
-+  // counter count, so it reads 1 exactly while the counter is not zero,
-+  // because the counters only count up and saturate.
++  // Error flags of STATUS, each set with a count of its counter, so each
++  // reads 1 exactly while its counter is not zero. The dropped-write flag
++  // takes the counter's own enable, which release 1.4's spare gates tap.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      abandoned_seen <= 1'b0;
@@ -48,7 +48,7 @@
 +      if (stray_beat) begin
 +        stray_seen <= 1'b1;
 +      end
-+      if (cfg_drop) begin
++      if (cfg_drop && (dropped_writes != 16'hFFFF)) begin
 +        dropped_seen <= 1'b1;
 +      end
 +    end
