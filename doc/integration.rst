@@ -294,38 +294,81 @@ Control clusters    0          0          0          12         0          0    
 Cells               95         494        342        1632       342        494        3399
 ==================  =========  =========  =========  =========  =========  =========  =========
 
-Release 1.4, the metal-only change of the error flags, uses 45 spares in
-14 clusters, all between x = 1,408 and 2,462 um, beside the register file,
-the output unit and the input unit. The following table gives the spares
-in use and still free by type. The stage writes the list of spares in use,
-with the net of every pin, as ``spares_used.csv`` beside the final DEF, and
-runs/eco_release_1_4.rst gives them by cluster.
+Release 1.4, the metal-only change of the error flags, uses 48 spares in
+12 clusters, beside the register file, the output unit and the input unit.
+The following table gives the clusters in use, with the lower left corner
+of each, from the stage's list (``spares_used.csv`` beside the final DEF,
+with the net of every pin).
 
-==================  =========  =========  =========
-Cell                Total      In use     Free
-==================  =========  =========  =========
-``dfrbp_1``         330        3          327
-``mux2_1``          189        2          187
-``a21o_1``          96         0          96
-``a21oi_1``         165        5          160
-``o21ai_1``         165        0          165
-``nand3_1``         165        3          162
-``nor3_1``          177        0          177
-``nand2_1``         330        9          321
-``nor2_1``          342        10         332
-``nand3b_1``        12         0          12
-``nand2b_1``        12         0          12
-``nor4_1``          12         0          12
-``buf_2``           342        5          337
-``inv_2``           330        8          322
-``tielo``           732        ---        732
-Cells               3399       45         3354
-==================  =========  =========  =========
+============  ============  ==========================================================
+Cluster       x, y (um)     Spares in use
+============  ============  ==========================================================
+spare_c007    1936, 514     ``nor2_1``
+spare_g016    2433, 166     ``buf_2``
+spare_g053    1898, 469     ``a21oi_1``, ``inv_2``, ``nor2_1``
+spare_g054    2072, 469     ``a21oi_1``, ``dfrbp_1``, ``inv_2``, ``nand2_1``, ``nor2_1``
+spare_g081    1812, 620     ``mux2_1``, ``nand3_1``, 2 ``nand2_1``, 2 ``nor2_1``, ``buf_2``,
+                            ``inv_2``
+spare_g082    1985, 620     ``a21oi_1``, ``nand3_1``, 2 ``nand2_1``, 2 ``nor2_1``, 2 ``buf_2``,
+                            2 ``inv_2``
+spare_g083    2159, 620     ``a21oi_1``, ``buf_2``, ``inv_2``, ``nor2_1``
+spare_g084    2331, 620     ``a21oi_1``, ``inv_2``, ``nor2_1``
+spare_g107    1379, 767     ``buf_2``
+spare_g110    1898, 767     ``nand3_1``, 2 ``nand2_1``, 2 ``nor2_1``, 2 ``inv_2``
+spare_g111    2072, 767     2 ``dfrbp_1``, 2 ``nand2_1``
+spare_g141    2331, 919     ``buf_2``
+============  ============  ==========================================================
 
-Six more spares near the register file, both buffers of cluster g054 and
-both flip-flops of g081 and of g082, are counted free but could not be used:
-the router found no access to their outputs under the held wiring of
-release 1.3, or left a short beside them, and the ECO stage left them out.
+All of them lie in the centre of the block, between x = 1,379 and 2,462
+um. The following table gives the spares in use and still free by type,
+in the centre clusters that release 1.4 draws from and in the whole block.
+
+==================  =========  =========  ===============  ==========
+Cell                Total      In use     Free in the      Free
+                                          12 clusters      in all
+==================  =========  =========  ===============  ==========
+``dfrbp_1``         330        3          19 (5 shut in)   327
+``mux2_1``          189        1          12               188
+``a21o_1``          96         0          8                96
+``a21oi_1``         165        5          6                160
+``o21ai_1``         165        0          11               165
+``nand3_1``         165        3          8                162
+``nor3_1``          177        0          12               177
+``nand2_1``         330        9          13               321
+``nor2_1``          342        11         12               331
+``nand3b_1``        12         0          1                12
+``nand2b_1``        12         0          1                12
+``nor4_1``          12         0          1                12
+``buf_2``           342        7          16 (2 shut in)   335
+``inv_2``           330        9          13               321
+``tielo``           732        ---        50               732
+Cells               3399       48         ---              3351
+==================  =========  =========  ===============  ==========
+
+Seven spares near the register file are counted free but could not be
+used: both buffers of cluster g054 and five flip-flops (one of g054, both
+of g082 and both of g083). The router found no access to their outputs
+under the held wiring of release 1.3, and the ECO stage left them out.
+
+The next base layout's spare plan should change the following, from what
+this change met (runs/eco_release_1_4.rst).
+
+- The reply queue's read mux in the output unit and the register file's
+  read mux hold the nets that an ECO of the register map cuts. No cluster
+  lay inside them: the nearest general clusters stand in rows about 150 um
+  apart (y = 469, 620 and 767 um), so every AND-OR sat 60 to 260 um of wire
+  from its cut, and 13 attempts went into finding cuts whose slack could
+  pay for that wire. Rows of general clusters at half that pitch over those
+  two units, or clusters placed at the read muxes' own cells, would put an
+  AND-OR within 30 um of every cut.
+- Every new decode that fans out to more than one cluster needed a spare
+  buffer beside its gate (a ``nor2_1`` took 1.3 to 1.5 ns to drive 110 fF).
+  Clusters near decodes should hold a ``buf_4`` as well as the two
+  ``buf_2``.
+- Seven of the spares nearest the register file were shut in by the base
+  wiring on Metal2 above their outputs. The base routing should keep a
+  track free over each spare output pin, for example with a routing
+  blockage on Metal2 over the pin that is removed before an ECO.
 
 ``scripts/spare_cells.py --def DEF --at X Y`` (or ``--instance NAME``) lists
 the nearest unused spares of each type with their distances. The spare

@@ -12,8 +12,9 @@ Ischitella-GME releases
 Release 1.4 of gme is the first metal-only change of release 1.3, made
 from its spare cells. ``ID`` reads revision 2 (0x474D4502), and ``STATUS``
 bits 5 to 7 are set while the abandoned-frame, stray-beat and dropped-write
-counters are not zero (doc/interface.rst, section 5). The following table
-states what changed against release 1.3.
+counters are not zero (doc/interface.rst, section 5). Its layout is the
+ECO stage's attempt 16 (runs/eco_release_1_4.rst), built by commit
+0f3f082 and rebuilt the same by the later commits. The following table states what changed against release 1.3.
 
 ==================================  ==========================================
 Item                                In release 1.4
@@ -26,29 +27,35 @@ Specification, model                revision 2 and the error flags, each with
                                     the release from which it holds
 Cells, placement, base layers,      unchanged (sign-off's frozen check)
 clock tree, pins, outline
-Wires                               the changed nets on Metal1 to Metal4 and
-                                    Via1 to Via3; Via4 and above unchanged
+Wires                               103 nets on Metal1 to Metal4 and Via1 to
+                                    Via3; Via4 and above unchanged
 Metal fill                          removed within 0.42 um of the new wires
-                                    on Metal2 to Metal4, none drawn
-Spare cells                         45 in use (doc/integration.rst, section 6)
+                                    on Metal2 to Metal4 and drawn again,
+                                    smaller, inside the removed outlines
+Spare cells                         48 in use (doc/integration.rst, section 6)
 ==================================  ==========================================
 
-The ECO stage, ``make eco``, rebuilds release 1.3 from this checkout and
-checks it against ``releases/release_1_3.md5`` before it starts, so the
-masks of release 1.4 are release 1.3's but for the layers above. Run on
-the final ECO layout were: the patched bench, mutants and coverage on the
-patched RTL (runs/eco_bench.rst), sign-off's frozen, electrical and slack
-checks, the project's route check, the spare check with the list of spares
-in use, both reset runs, memory BIST and scan shift on the final netlist,
-the clock check and the fill-timing bound. The project's equivalence job
-was run on an earlier ECO layout and gave no verdict. Not run on release
-1.4: the whole release run of sign-off, the kit's density deck and its
-extra rules, and the views.
+The masks that release 1.4 changes are Metal1 to Metal4 and Via1 to Via3,
+with the fill on Metal2 to Metal4. All others are release 1.3's. The ECO
+stage, ``make eco``, rebuilds release 1.3 from this checkout and checks it
+against ``releases/release_1_3.md5`` before it starts.
 
-Release 1.4 is not signed off. Sign-off's setup check at the slow corner
-fails on the reply queue's read data through the change (runs/
-eco_release_1_4.rst gives each attempt), and the project's equivalence job
-is open. Both stand in ``signoff/pending``.
+A clean checkout of 227a44f ran ``make signoff SIGNOFF_FLAGS="--release -j
+10"``. It rebuilt release 1.3 and the ECO byte for byte, and the project's
+checks passed (runs/eco_release_1_4.rst, section 4). After a fix to the
+views' constraints (8b9eaf5) the same checkout ran the views, the density
+deck, the long bench run and the whole sign-off, which gave ``SIGNOFF
+FAIL``: 28 checks passed, among them slack (setup +0.216 ns, hold +0.062
+ns), frozen, electrical, power, IR, DRC and LVS, and equiv, rtl and record
+failed. Equiv and rtl failed on the dropped-write flag, which the layout
+sets from its counter's enable and the patch set from the event itself.
+The two differ only in a state that no run from reset reaches. The patch
+now takes the enable (cd1f91f), and on the unchanged layout sign-off's
+lock, design, bench, coverage, gatesim, equiv and rtl then passed.
+
+Release 1.4 is not signed off. No whole release run has been made since the
+patch changed, so the record check has no row, and the kit's extra rules
+were not run. Both stand in ``signoff/pending``.
 
 2 Release 1.3
 =============

@@ -73,6 +73,12 @@ eco14-10 sign-off    13b4572  slack only   -0.130 so  ---      +0.062    ---    
 eco14-11            ---      slack only   -0.189 so  ---      +0.062    ---       0      4.308       eco_release_1_4
 eco14-12            ---      slack only   -0.241 so  ---      +0.062    ---       0      4.308       eco_release_1_4
 eco14-13            2b675bf  slack only   -0.045 so  ---      +0.062    ---       0      4.308       eco_release_1_4
+eco14-14            b5c3a78  slack only   +0.116 so  0        +0.062    ---       0      4.308       eco_release_1_4
+eco14-15            ---      slack only   +0.112 so  0        +0.062    ---       0      4.308       eco_release_1_4
+eco14-16            0f3f082  slack only   +0.216 so  0        +0.062    ---       0      4.308       eco_release_1_4
+release-1.4-run     8b9eaf5  release      +0.216 so  0        +0.062    ---       0      4.308       eco_release_1_4
+eco14-17            ---      ECO GDS      ---        ---      ---       ---       0      4.308       eco_release_1_4
+release-1.4-equiv   cd1f91f  equiv, rtl   ---        ---      ---       ---       ---    ---         eco_release_1_4
 ==================  =======  ===========  =========  =======  ========  ========  =====  ==========  ================
 
 In the eco row, the slacks are those of the ECO's new paths (make
@@ -85,8 +91,15 @@ The eco14 rows are the attempts at release 1.4's metal-only ECO on release
 slow and fast corners, or from sign-off's slack check ("so", run with
 ``--only slack,electrical,frozen``). Attempts 1 to 9 and 11 to 12 ran on
 working versions of the ECO scripts between commits af3e0dc and the commit
-of eco14-13, and their changes are recorded
-in runs/eco_release_1_4.rst. The area does not change, since no cell is
+of eco14-13, and eco14-15 on the working version between b5c3a78 and
+0f3f082. Their changes are recorded in runs/eco_release_1_4.rst. The
+route-check figures of eco14-1 to eco14-10 came from the check before it
+was mended to extract and scale as sign-off does, and read 0.2 to 0.4 ns
+high on the ECO's paths. release-1.4-run is the whole sign-off of attempt
+16's layout from a clean checkout, which failed equiv, rtl and record;
+eco14-17 was dropped before it was judged, because it touched a net with
+wires on Metal5, and release-1.4-equiv ran sign-off's RTL-side checks on
+attempt 16's layout after the patch's fix. The area does not change, since no cell is
 added or moved.
 
 r13-base and spare-1 stopped at the clock check after the tree, on an

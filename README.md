@@ -23,18 +23,29 @@ Release 1.4 is a metal-only ECO on release 1.3: `ID` reads revision 2
 (0x474D4502) and `STATUS` bits 5 to 7 flag abandoned frames, stray beats and
 dropped writes (doc/interface.rst, section 5). The RTL and bench change is a
 patch in `eco/` on a copy, the ECO stage is `make eco` (flow/README.rst,
-section 11), and its sign-off configuration is `signoff/gme_eco.toml`. It
-uses 45 spare cells and changes 100 nets on Metal1 to Metal4 and Via1 to
-Via3 with their fill. Sign-off's frozen check finds no cell added, removed,
-resized or moved and no change to the base layers, the clock tree, the pins,
-the outline or the layers from Via4 up. **Release 1.4 is not signed off:**
-sign-off's timing misses setup at the slow corner on one reply-queue
-read-data path through the change, by 0.045 ns in the last of 13 attempts
-(eco14-13), the project's equivalence job gives no verdict on an ECO
-netlist, and the whole release run has not been run on the ECO.
-Both stand in `signoff/pending`, and runs/eco_release_1_4.rst records the
-attempts. The masks it changes are those of Metal1 to Metal4, Via1 to Via3
-and their fill.
+section 11), and its sign-off configuration is `signoff/gme_eco.toml`. Its
+layout is the stage's attempt 16, commit 0f3f082 (runs/eco_release_1_4.rst).
+It uses 48 spare cells and changes 103 nets on Metal1 to Metal4 and Via1 to
+Via3, with their fill. The masks it changes are those of Metal1 to Metal4
+and Via1 to Via3, with the fill on Metal2 to Metal4. Sign-off's frozen check
+finds no cell added, removed, resized or moved and no change to the base
+layers, the clock tree, the pins, the outline or the layers from Via4 up.
+Sign-off's timing gives +0.216 ns of setup slack at the slow corner, the
+same path as release 1.3's, with the ECO's worst endpoint at +0.272 ns, and
++0.062 ns of hold (eco14-16, 0f3f082). The project's equivalence job gives
+no verdict on an ECO netlist, so a netlist-to-netlist proof stands in for
+it (runs/eco_equivalence.rst). A clean checkout's `make signoff` rebuilt
+release 1.3 and the ECO byte for byte and passed every project check, and
+its release run passed 28 of sign-off's checks, among them slack, frozen,
+power, IR, DRC and LVS, but failed equiv, rtl and record. Equiv and rtl
+failed on the dropped-write flag, which the layout sets from its counter's
+enable and the patch set from the event, a difference that no run from
+reset reaches. The patch now takes the enable (cd1f91f), and sign-off's
+equiv, rtl, gatesim, bench and coverage pass on the unchanged layout.
+**Release 1.4 is not signed off:** no whole release run has been made since
+that fix, so the record check has no row, and the kit's extra rules were
+not run on its GDS. Both stand in `signoff/pending`. `make signoff` builds
+and judges release 1.4, and `make signoff-1.3` release 1.3.
 
 Release 1.3 is commit e02f8ec. It is a new base layout of the RTL of
 release 1.2, from synthesis to GDS, with 3,399 spare cells in 177 clusters
@@ -135,13 +146,18 @@ runs the sign-off command's lock, design and bench checks and its mutants,
 lays out the current RTL (release 1.3) from synthesis to GDS, and runs the
 project's checks of the placed and routed layout and its netlists
 (floorplan and spare cells, chains, route, equivalence, reset, netlist BIST,
-scan shift, clock tree and fill timing). From a clean clone of 2b675bf with
-an empty HOME it passed all 13 steps in 14 minutes, beside an ECO run. The
-ECO stage of release 1.4 (about 20 minutes in up to twelve routing rounds)
+scan shift, clock tree and fill timing). From a clean clone of 8b9eaf5 with
+an empty HOME it passed all 13 steps in about 20 minutes, beside a release
+run. The
+ECO stage of release 1.4 (12 to 20 minutes in up to twelve routing rounds)
 and its checks do not fit CI's 30 minutes with the base layout, so they run
 in `make eco`, `make eco-checks` and `make signoff`. The
 rebuilds of releases 1.1 and 1.2 and the long bench run `make bench-long`
-(24 minutes) are left out of CI. `make signoff` rebuilds every result from
-a clean checkout, including release 1.2 for the frozen check and the views,
-and runs the project's checks, the kit's density deck, the long bench run
-and the whole sign-off. It ran from a clean checkout of e02f8ec as one command, in 103 minutes beside CI, and gave the release run release-1.3; that command is now `make signoff-1.3`. `make signoff` now builds release 1.3 with `make release-1.3`, the ECO with `make eco` and `make eco-checks`, and runs sign-off on `signoff/gme_eco.toml`; it has not been run as one command from a clean checkout.
+(24 minutes) are left out of CI. `make signoff` builds release 1.3 with
+`make release-1.3`, the ECO with `make eco`, runs `make eco-checks` (the
+project's checks and the netlist proof), the views, the kit's density deck,
+the long bench run and the whole sign-off on `signoff/gme_eco.toml`. From a
+clean checkout of 227a44f it ran to the views in about 30 minutes, and after
+the fix of 8b9eaf5 the rest took about 48 minutes (runs/eco_release_1_4.rst,
+section 4). `make signoff-1.3` is the command that gave release-1.3 from a
+clean checkout of e02f8ec.
