@@ -199,6 +199,13 @@ gave ``Verdict: EQUIVALENT (exit 0)``, with registers free, ``scan_en`` and
 ``scan_mode`` held at 0 and the 18 macros compared at their pins. The two
 proofs together take the final netlist to the patched RTL.
 
+Section 4's flag difference is also what failed sign-off's own equiv and
+rtl checks in the release run (runs/eco_release_1_4.rst, section 4). The
+patch now sets ``dropped_seen`` on the counter's enable, as the layout
+does (cd1f91f). Against that patch's synthesis the proof passed again on
+attempt 16's netlist (``NETLIST EQUIVALENCE PASS``), the invariant then
+holding on both sides, and sign-off's equiv and rtl passed.
+
 The project's equivalence job was also tried again on attempt 14's netlist,
 with the flags renamed and the resets named, and again gave
 ``INCONCLUSIVE (exit 2)``: its search for a relation between the registers
