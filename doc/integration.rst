@@ -119,25 +119,27 @@ tp_clk   40 ns       Asynchronous to ``clk``, not used in ``scan``
 
 The tree inside the block is built for skew within 0.6 ns and insertion
 delay within 3.0 ns at every corner, so that its ports balance with the
-neighbours. The following table gives the routed tree of layout lay5,
-measured by the project's clock script on its extracted wires
-(``make clock-check CLOCK_STAGE=6_final``) over 22,427 register and 40
-macro clock pins. Insertion delay is the latest arrival from the ``clk``
-pin, and skew the larger spread of the late or the early arrivals, with the
-OCV derates.
+neighbours. The following table gives the routed tree of the delivered
+layout, release 1.3's, which release 1.4 keeps (run spare-3, a06c76e).
+The project's clock script measured it on the extracted wires
+(``make clock-check CLOCK_STAGE=6_final``) over every register and macro
+clock pin on ``clk``. Insertion delay is the latest arrival from the ``clk`` pin, and
+skew the larger spread of the late or the early arrivals, with the OCV
+derates.
 
 =========  =========  ===============
 Corner     Skew (ns)  Insertion (ns)
 =========  =========  ===============
-slow       0.468      2.525
-typical    0.287      1.636
-fast       0.178      1.123
+slow       0.342      2.371
+typical    0.221      1.558
+fast       0.141      1.093
 =========  =========  ===============
 
 The port budgets of section 4 count from the mean arrival at the block's
 registers, so the chip's tree must treat the ``clk`` pin as a sink whose
-registers see the edge later by that mean arrival, a little less than the
-insertion delay in the table.
+registers see the edge later by that mean arrival. The mean lies below the
+insertion delay in the table by at most the skew. No run record gives the
+mean itself.
 
 3.2 Resets and modes
 --------------------
@@ -150,12 +152,15 @@ rules hold at the ports.
 - While ``rst_n`` is asserted ``n_ready`` and ``s_valid`` are low. The core
   reset aborts the frame in progress and any south packet part way, so the
   interpolator must drop a packet that ends without ``s_last``, or be reset
-  with the block. After the reset ``n_ready`` stays low for 512 cycles while
-  the histogram macros are cleared, and the frame number restarts at 0.
+  with the block. After the reset ``n_ready`` stays low while the histogram
+  macros are cleared (specification, section 4.1), and the frame number
+  restarts at 0.
 - ``tp_rst_n`` resets the test port alone, and the core goes on. ``tp_ack``
   is low while it is asserted, and the first request for the core after it
   is forwarded at the sixth ``tp_clk`` edge after ``tp_rst_n`` rises at the
-  earliest (interface document, section 4.2).
+  earliest (interface document, section 4.2). ``tp_clk`` may stop while
+  ``tp_rst_n`` is held asserted, and the core works without it, but memory
+  BIST is started and read only through the test port.
 - A test-port request for the core that meets a core reset ends with
   ``tp_err`` = 1 and is counted in ``TP_STATUS``. The host repeats it.
 - ``scan_mode`` and ``bist_mode`` are static. They may change only while
@@ -203,19 +208,19 @@ registered on their side of the block. Inputs are driven by
 
 Scan is multiplexed-D in 16 chains, chain ``k`` from ``scan_in[k]`` to
 ``scan_out[k]``. The layout stitches them after global placement, so the
-synthesized netlist has none. On layout lay5 the chains hold 22,546
-flip-flops, 1,410 in chains 0 and 1 and 1,409 in each of the others (the
-stitching log of its placement). Each chain takes a horizontal band of the
-core, chain 0 the southernmost, and both its ends lie near the west edge.
+synthesized netlist has none. On the delivered layout (run spare-3) the
+chains hold 22,546 flip-flops, 1,409 or 1,410 a chain. Each chain takes a
+horizontal band of the core, chain 0 the southernmost, and both its ends
+lie near the west edge.
 Every chain ends on a flip-flop with a reset, so ``scan_out`` is known once
 a reset has acted, in every mode.
 
 To shift, hold ``scan_mode`` at 1 and ``bist_mode`` at 0, set both resets
 high and ``scan_en`` to 1, and run ``clk`` at 20 ns (50 MHz). ``tp_clk`` is
 not used. The project's shift simulation changes ``scan_in`` and samples
-``scan_out`` at the falling edge of ``clk``. On layout lay5 it shifts a
-pattern through all 16 chains of the final netlist (``make scan-shift``),
-and no capture cycle has been simulated.
+``scan_out`` at the falling edge of ``clk``. On the same layout it shifts a
+pattern through all 16 chains of the final netlist (``make scan-shift``,
+run spare-3), and no capture cycle has been simulated.
 
 Scan does not reach the 330 spare flip-flops. From release 1.4, three of
 them hold the error flags of ``STATUS`` (bits 5 to 7). A metal-only change
@@ -236,8 +241,10 @@ north stream is held in ``bist`` mode. The procedure is as follows.
    release both resets with ``clk`` at 7.692 ns and ``tp_clk`` running.
 2. Write 1 to ``BIST_CTRL``. A request that still meets the core reset ends
    with ``tp_err`` = 1 and is repeated.
-3. Read ``BIST_STATE`` until its done bit is set. The run takes about 5,120
-   core cycles (39 us).
+3. Read ``BIST_STATE`` until its done bit is set. The done bit is set at
+   most 5,130 core cycles (39.5 us) after the core takes the write to
+   ``BIST_CTRL``, which covers the 5,120 operations of March C- and the
+   pipeline.
 4. Read ``BIST_FAIL``. Zero means that all 18 macros passed.
 5. Assert both resets, set ``bist_mode`` to 0 and release the resets.
 

@@ -61,7 +61,10 @@ A beat is transferred at a rising edge of ``clk`` where ``n_valid`` and
 depend on ``n_valid`` or ``n_kind`` in the same cycle. ``n_valid`` must stay
 high, with ``n_data`` and ``n_kind`` stable, until the beat is transferred.
 Beats are handled strictly in stream order, so a configuration word behind a
-waiting vector beat waits too.
+waiting vector beat waits too. Outside the holds of section 2.4, of a core
+reset and of the frame sequence (specification, sections 4.1 and 3.1), the
+input takes one beat a cycle. A configuration read also waits while four
+replies wait for the south stream.
 
 The beat kinds are listed in the following table.
 
@@ -117,9 +120,10 @@ The input unit counts a frame as open from its first-pair beat until its
 
 - A first-pair beat while a frame is open (an early start or a short frame).
   The open frame is abandoned and counted in ``ERR_FRAME[15:0]``. The
-  first-pair beat is held, with ``n_ready`` low, while both histogram macros
-  are cleared (512 cycles), and then starts the new frame. The abandoned frame
-  produces no packets.
+  first-pair beat is held while both histogram macros are cleared (512
+  cycles), and then starts the new frame. One more beat can be taken behind
+  it before ``n_ready`` falls, and waits behind it. ``n_ready`` rises within
+  eight cycles after the clear. The abandoned frame produces no packets.
 - A vector pair (``n_kind`` = 0) while no frame is open, which includes every
   beat after the 4,080th of a frame (a long frame), and any beat of kind 3.
   The beat is dropped and counted in ``ERR_FRAME[31:16]``.
@@ -217,11 +221,12 @@ Bits    Field     Meaning
 The test port uses a four-phase handshake on ``tp_clk``. The host raises
 ``tp_req`` with ``tp_we``, ``tp_addr`` and ``tp_wdata`` stable. The block
 raises ``tp_ack`` with ``tp_rdata`` and ``tp_err`` valid. The host then lowers
-``tp_req``, and the block lowers ``tp_ack``. The host raises the next request
-only after it has seen ``tp_ack`` low. ``tp_err`` is 1 for an unknown address,
-a write to a read-only register, or a request that the core could not serve
-because it was in reset. ``tp_rdata`` is zero on an error and for a write.
-Both are loaded at the rising edge of ``tp_clk`` that raises ``tp_ack`` and
+``tp_req``, and the block lowers ``tp_ack`` at the first edge that sees
+``tp_req`` low. The host raises the next request only after it has seen
+``tp_ack`` low. ``tp_err`` is 1 for an unknown address, a write to a
+read-only register, or a request that the core could not serve because it
+was in reset. ``tp_rdata`` is zero on an error and for a write. Both are
+loaded at the rising edge of ``tp_clk`` that raises ``tp_ack`` and
 keep their value until the next edge that raises it, so they still hold the
 last answer after ``tp_ack`` falls. The test-port reset clears both to zero
 as it asserts.
@@ -251,27 +256,35 @@ asserted at that edge. A request raised as ``tp_rst_n`` rises then ends with
 The core may still answer a request that the test port has dropped until it
 sees the request low, a few core cycles later. The test port therefore
 forwards no request for three ``tp_clk`` edges after it leaves its reset and
-after a request that a core reset has ended, so that such an answer has
-passed the answer synchronizer first. The first request after ``tp_rst_n``
-rises is forwarded at the sixth rising edge after it at the earliest, which
-is two edges of the reset synchronizer and three of the wait. After a
-request that a core reset has ended, the next one is forwarded at the fourth
-edge after the one that raised ``tp_ack`` at the earliest. A request that
-arrives during the wait is held without ``tp_ack`` and forwarded at the
-first edge after it, or refused if the test port still sees the core reset.
-Requests for 0xF0 to 0xFF never wait.
+after a forwarded request that a core reset has ended, so that such an
+answer has passed the answer synchronizer first. A refused request starts
+no wait. The first request after ``tp_rst_n`` rises is forwarded at the
+sixth rising edge after it at the earliest, which is two edges of the reset
+synchronizer and three of the wait. After a forwarded request that a core
+reset has ended, the next one is forwarded at the fourth edge after the one
+that raised ``tp_ack`` at the earliest. A request that arrives during the
+wait while the test port sees the core reset is refused at once, at the
+edge that first sees it. Any other request that arrives during the wait is
+held without ``tp_ack`` until the first edge after the wait, which forwards
+it, or until an edge that sees a core reset, which refuses it. Requests for
+0xF0 to 0xFF never wait, and raise ``tp_ack`` at the edge that first sees
+``tp_req`` high.
 
 The core's answer crosses back through a two-stage synchronizer and is then
 held for two more ``tp_clk`` cycles, the time that the flag takes to cross,
 before ``tp_ack`` rises. A forwarded request that finds the crossing idle
 therefore takes five or six ``tp_clk`` cycles at 130 MHz, from the rising
 edge that forwards it to the one that raises ``tp_ack``. That is the edge
-that first sees ``tp_req`` high, unless the wait above holds the request. A
-request counts as waiting until the rising edge two cycles before the one
-that raises ``tp_ack``. A core reset that asserts before that edge ends the
-request with ``tp_err`` = 1, and one that asserts after it does not, so a
-write that is acknowledged without an error may still have been cleared by
-a reset in those last two cycles.
+that first sees ``tp_req`` high, unless the wait above holds the request.
+A request that is first seen at the second edge after the one that raised
+the previous forwarded request's ``tp_ack`` is forwarded one edge later,
+once that answer has left the synchronizer. From the edge that first sees
+it, a request that the wait does not hold therefore takes five to seven
+cycles. A request counts as waiting until the rising edge two cycles before
+the one that raises ``tp_ack``. A core reset that asserts before that edge
+ends the request with ``tp_err`` = 1, and one that asserts after it does
+not, so a write that is acknowledged without an error may still have been
+cleared by a reset in those last two cycles.
 
 The core takes a request only after it has seen the request low following
 its own reset, so a request never acts twice or after a reset. The
@@ -324,10 +337,12 @@ back as written. ``MODEL`` registers read back their 16 bits with zeros
 above. Counters saturate at their largest value, and the two halves of
 ``ERR_FRAME`` saturate separately. ``ERR_CONFIG`` counts dropped writes of
 configuration words only; a test-port write to an unknown or read-only
-address ends with ``tp_err`` = 1 and is not counted. A read of a processing
-register returns the register, not the working set. Every core register returns to its reset value on a core
-reset. Writing 1 to ``BIST_CTRL[0]`` in ``bist`` mode starts the BIST; in
-other modes the write is ignored and not counted.
+address ends with ``tp_err`` = 1 and is not counted. ``FRAMES`` counts a
+parameter packet at the edge after the one that accepts its last beat. A
+read of a processing register returns the register, not the working set.
+Every core register returns to its reset value on a core reset. Writing 1
+to ``BIST_CTRL[0]`` in ``bist`` mode starts the BIST; in other modes the
+write is ignored and not counted.
 
 5.2 STATUS
 ----------
@@ -339,7 +354,8 @@ as zero.
 Bit    Meaning
 =====  ===================================================================
 0      A frame is open
-1      A frame is in its seed or passes
+1      A frame is in its seed or passes, from the start of its seed to the
+       end of its last solve
 2      A parameter packet is waiting or in progress
 3      A label packet is waiting or in progress
 4      The histogram clear is running
@@ -347,6 +363,9 @@ Bit    Meaning
 6      ``ERR_FRAME[31:16]`` is not zero (stray beats), from release 1.4
 7      ``ERR_CONFIG`` is not zero (dropped writes), from release 1.4
 =====  ===================================================================
+
+A closed frame that is still waiting for its seed shows in neither bit 0
+nor bit 1.
 
 Bits 7:5 are the error flags. Each is set at the edge at which its
 counter first counts and stays set until the next core reset, also while
@@ -375,8 +394,9 @@ Address    Name         Type  Reset         Content
 0xF1       TP_STATUS    RO    0             [15:0] requests ended by a core reset
 =========  ===========  ====  ============  ===================================
 
-Both are reset by ``tp_rst_n`` only. Other addresses from 0xF2 to 0xFF are
-unknown and end with ``tp_err`` = 1.
+Both are reset by ``tp_rst_n`` only, and ``TP_STATUS`` saturates at
+65,535. Other addresses from 0xF2 to 0xFF are unknown and end with
+``tp_err`` = 1.
 
 5.5 Revisions
 -------------

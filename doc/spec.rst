@@ -324,7 +324,9 @@ gives the bits and their timing (Registers, STATUS and Revisions).
 ``rst_n`` clears every core register and aborts the frame in progress and
 any packet on the south stream. ``n_ready`` and ``s_valid`` are low while the
 core is in reset. After the reset ends both histogram macros are cleared in
-512 cycles, and ``n_ready`` stays low until the clear is done. The field and
+512 cycles, and ``n_ready`` stays low until the clear is done. The core
+leaves reset at the second ``clk`` edge after ``rst_n`` rises, and the first
+beat can be transferred at the 515th edge after that one. The field and
 label macros keep their contents, which no later frame reads before writing.
 The frame number restarts at 0.
 
