@@ -96,6 +96,7 @@ err_header        Five one-pass frames of one pan each. Two abandoned frames
 err_saturation    65,536 stray beats and 65,536 lone first-pair beats before a
                   one-pass frame, so that each half counts one error past
                   65,535, then one more of each before a second frame
+reads_behind      One frame of two affine motions, then 24,000 reads of ``ID``
 ================  ===============================================================
 
 4 Bench runs
@@ -146,6 +147,12 @@ test=bist          A core reset stops a running BIST and clears its state,
                    then March C- passes on all 18 macros
 test=bist_fault    As bist, and a stuck bit in one label macro's model is
                    reported
+test=reads_behind  Release 1.4's bench only. The reads_behind case with the
+                   reads back to back from the edge after the frame's last
+                   beat and ``s_ready`` high. Fails when the frame latency
+                   exceeds 20,000 cycles, when the label packet has not ended
+                   by the last read, or when a read is held before the edge
+                   that loads the parameter header. Prints the frame latency
 =================  ===========================================================
 
 Every run checks the ``ERR_FRAME`` bits of each parameter header as section
@@ -271,3 +278,80 @@ that reset ends, by the stream and by the test port in the same cycle, and
 the reset bench checks that the flags are known and 0 after reset. The new
 checks fail on release 1.3's RTL, and mutants and coverage on the patched
 copy hold release 1.3's figures (runs/eco_bench.rst).
+
+7.1 Reads behind a frame
+------------------------
+
+The run test=reads_behind holds a status reply waiting at every packet
+boundary of the south stream from the frame's last beat on, because a read
+is taken at every edge and each is answered one a cycle. Sign-off takes
+twelve bench runs at most, so it replaces test=smoke in the list of
+``eco/design.json``. The smoke case is still sent whole and checked beat
+by beat in test=resets.
+
+The run was made on release 1.4's RTL without ``eco/output.patch`` (the
+copy built with ``ECO_PATCHES`` naming the other three patches) and with
+it, each with the following command and a ``--out`` of its own.
+
+.. code-block:: sh
+
+   signoff run signoff/gme_eco.toml --only lock,design,bench -j 4
+
+Without the patch the south stream carried only replies until the reads
+stopped, and the run failed with the following lines (repeated with
+``+verilator+error+limit+100`` for the second one).
+
+.. code-block:: text
+
+   frame latency 24012 cycles with reads behind the frame, limit 20000
+   the reads ended at edge 28618 with 0 of 256 label beats taken
+
+Its figures are given in the following table, with edges counted from the
+edge L that takes the frame's last vector beat.
+
+=========================================  ===============  ===============
+Figure                                     Without patch    With patch
+=========================================  ===============  ===============
+Frame latency, cycles                      24,012           17,934
+Parameter header loaded                    L + 24,003       L + 17,925
+First read held                            none             L + 17,929
+Last read taken                            L + 24,000       L + 24,263
+Label packet ended before the last read    no               yes
+Bench runs passed                          11 of 12         12 of 12
+RTL simulation, all runs                   ---              7.0 s
+=========================================  ===============  ===============
+
+The check that the reads go one an edge was seen failing on a copy of the
+patched bench that leaves one idle cycle after the 100th read, which was
+not kept::
+
+   read 100 behind the frame was held at edge 4719, before the parameter header loaded at edge 22543
+
+Coverage and mutants of the copy with the patch and the new bench list
+ran as follows, four cores each.
+
+.. code-block:: sh
+
+   signoff run signoff/gme_eco.toml --only coverage -j 4 --out build/signoff/reads_behind_coverage
+   signoff run signoff/gme_eco.toml --only mutants -j 4 --out build/signoff/reads_behind_mutants
+
+Their figures are given in the following table.
+
+==============================  ===============================
+Figure                          Result
+==============================  ===============================
+Lines covered                   99.60% (1,482 of 1,488)
+Branches covered                98.05% (703 of 717)
+Mutants, all modules            30 of 30 (1 set aside)
+Mutants, control logic          18 of 20
+==============================  ===============================
+
+Every line and branch of ``gme_output.sv`` is covered. The survivors are
+numbers 91 (``rep_ready`` of the output unit never reset) and 108 in the
+solver, as before, and the default draw puts no mutant into the new turn
+flag of the output unit.
+
+The frame has two live layers, so its latency without reads is also
+17,934 cycles (frame 0 of test=workload), 656 cycles less than a frame of
+four. A change that let replies hold back the parameter packet by up to
+2,066 cycles would still pass this run.

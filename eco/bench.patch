@@ -10,7 +10,27 @@
    localparam logic [31:0] LAMBDA_RESET  = 32'd32;
  
    // Unknown addresses on both sides of the known ranges
-@@ -93,9 +94,15 @@
+@@ -61,7 +62,7 @@
+   localparam int PARAM_WORDS  = 1024;
+   localparam int PACKETS      = PARAM_WORDS / PARAM_BEATS;
+   localparam int LABEL_WORDS  = 16384;
+-  localparam int STATUS_WORDS = 1024;
++  localparam int STATUS_WORDS = 32768;
+ 
+   // Time limits, in cycles of the clock concerned
+   localparam int  NORTH_TIMEOUT   = 100000;
+@@ -69,6 +70,10 @@
+   localparam int  TP_TIMEOUT      = 64;
+   localparam int  TP_RESET_WINDOW = 3;
+ 
++  // Frame latency at four lanes, from the last vector beat to the last
++  // parameter beat
++  localparam int  LATENCY_LIMIT   = 20000;
++
+   // The test port answers with tp_err until it has seen the core reset flag
+   // clear through its synchronizer, a few tp_clk cycles after rst_n rises.
+   // Accesses that must succeed wait this long after a core reset.
+@@ -93,9 +98,15 @@
    localparam int HOLD_CYCLES  = 6000;
  
    // STATUS bits
@@ -29,7 +49,7 @@
  
    // --------------------------------------------------------------------------
    // Run selection
-@@ -227,6 +234,7 @@
+@@ -227,6 +238,7 @@
    logic [63:0] param_words  [PARAM_WORDS];
    logic [63:0] label_words  [LABEL_WORDS];
    logic [63:0] status_words [STATUS_WORDS];
@@ -37,7 +57,7 @@
    logic [31:0] error_limits [PACKETS];
    logic [31:0] case_sizes   [4];
  
-@@ -267,6 +275,9 @@
+@@ -267,6 +279,9 @@
      if (status_size > 0) begin
        $readmemh({folder, "status.hex"}, status_words);
      end
@@ -47,7 +67,7 @@
      $display("case %s: %0d north, %0d parameter, %0d label, %0d status beats",
               name, north_size, param_size, label_size, status_size);
    endtask
-@@ -438,7 +449,7 @@
+@@ -438,7 +453,7 @@
        end
        KIND_CONFIG: begin
          if (data[63] && !is_core_writable(data[55:48])) begin
@@ -56,7 +76,7 @@
          end
        end
        default: begin
-@@ -683,9 +694,9 @@
+@@ -683,9 +698,9 @@
    function automatic void take_status_beat();
      if (status_index >= status_size) begin
        fail($sformatf("status beat %0d is beyond the %0d expected", status_index, status_size));
@@ -69,7 +89,7 @@
      end
      if (s_last !== 1'b1) begin
        fail($sformatf("status beat %0d without s_last", status_index));
-@@ -929,12 +940,23 @@
+@@ -929,12 +944,23 @@
    // Common checks
    // --------------------------------------------------------------------------
  
@@ -94,7 +114,95 @@
    endtask
  
    task automatic run_case(input string name);
-@@ -984,6 +1006,142 @@
+@@ -962,6 +988,87 @@
+     run_case("workload");
+   endtask
+ 
++  // A frame, then 24,000 reads of ID back to back from the edge after its
++  // last beat, with s_ready high. A reply then waits at every south packet
++  // boundary, and the parameter packet must still end within the latency
++  // limit and the label packet before the reads end. The reads must be
++  // taken one an edge at least until the edge that loads the parameter
++  // header, or the run would prove nothing, so the run fails otherwise.
++  task automatic run_reads_behind();
++    int     first_read;
++    int     taken;
++    longint last_edge;
++    longint stall_edge;
++    int     stall_read;
++    longint reads_end_edge;
++    int     labels_at_end;
++    bit     streaming;
++
++    limit_cycles = 80000;
++    load_case("reads_behind");
++    param_index  = 0;
++    label_index  = 0;
++    status_index = 0;
++    reset_both();
++
++    // Sampled at rising edges, where north_sent and label_index count the
++    // beats taken up to and including that edge
++    first_read     = frame_end(0);
++    last_edge      = 0;
++    stall_edge     = 0;
++    stall_read     = 0;
++    reads_end_edge = 0;
++    labels_at_end  = 0;
++    streaming      = 1'b1;
++    fork
++      begin
++        send_north(0, north_size, 1'b0);
++        streaming = 1'b0;
++      end
++      while (streaming && reads_end_edge == 0) begin
++        @(posedge clk);
++        taken = north_sent - first_read;
++        if (last_edge == 0 && frames_completed > 0) begin
++          last_edge = cycle + 1;
++        end else if (last_edge > 0) begin
++          if (stall_edge == 0 && taken < cycle + 1 - last_edge) begin
++            stall_edge = cycle + 1;
++            stall_read = taken;
++          end
++          if (taken == north_size - first_read) begin
++            reads_end_edge = cycle + 1;
++            labels_at_end  = label_index;
++          end
++        end
++      end
++    join
++    wait_outputs();
++    check_counters();
++
++    $display("reads behind: last vector beat at edge %0d, parameter header loaded at edge %0d, reads ended at edge %0d",
++             last_edge, last_header_edge, reads_end_edge);
++    if (stall_edge > 0) begin
++      $display("reads behind: read %0d of %0d first held at edge %0d", stall_read, north_size - first_read, stall_edge);
++    end
++    if (last_edge == 0 || reads_end_edge == 0) begin
++      fail("the frame and its reads were not all taken");
++    end
++    if (stall_edge > 0 && (last_header_edge == 0 || stall_edge <= last_header_edge)) begin
++      fail($sformatf("read %0d behind the frame was held at edge %0d, before the parameter header loaded at edge %0d",
++                     stall_read, stall_edge, last_header_edge));
++    end
++    if (latency_max < 0) begin
++      fail("no frame latency measured");
++    end else if (latency_max > LATENCY_LIMIT) begin
++      fail($sformatf("frame latency %0d cycles with reads behind the frame, limit %0d",
++                     latency_max, LATENCY_LIMIT));
++    end
++    if (labels_at_end < LABEL_BEATS) begin
++      fail($sformatf("the reads ended at edge %0d with %0d of %0d label beats taken",
++                     reads_end_edge, labels_at_end, LABEL_BEATS));
++    end
++  endtask
++
+   // The power window opens 1,000 cycles after the last vector beat, past the
+   // seed, and closes at the first parameter beat.
+   task automatic run_virus();
+@@ -984,6 +1091,142 @@
    task automatic run_frame_errors();
      limit_cycles = 120000;
      run_case("frame_errors");
@@ -237,7 +345,7 @@
    endtask
  
    // ERR_FRAME in parameter headers. Frame 0 follows abandoned frames and
-@@ -1000,7 +1158,7 @@
+@@ -1000,7 +1243,7 @@
      logic        error;
      longint      stray_edge;
  
@@ -246,7 +354,7 @@
      load_case("err_header");
      param_index  = 0;
      label_index  = 0;
-@@ -1076,6 +1234,38 @@
+@@ -1076,6 +1319,38 @@
      send_north(held_read + 1, north_size, 1'b0);
      wait_outputs();
      check_counters();
@@ -285,7 +393,7 @@
    endtask
  
    // Both halves saturated at the ports, about 34 million cycles, so this
-@@ -1445,17 +1635,35 @@
+@@ -1445,17 +1720,35 @@
    endtask
  
    // Adds a configuration read to the case's north beats, and its reply to
@@ -323,3 +431,11 @@
    // Replies that wait behind a held s_ready when the core reset comes are
    // never sent, and reads offered from the first cycle after it are answered
    task automatic lost_replies_reset();
+@@ -1683,6 +1976,7 @@
+     case (test_name)
+       "smoke":          run_smoke();
+       "workload":       run_workload();
++      "reads_behind":   run_reads_behind();
+       "virus":          run_virus();
+       "config":         run_config();
+       "stalls":         run_stalls();

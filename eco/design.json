@@ -67,8 +67,8 @@
     "timescale": "1ns/1ps",
     "seconds": 4,
     "plusargs": [
-      "+test=smoke +cases=build/eco/src/tests/cases",
       "+test=workload +cases=build/eco/src/tests/cases",
+      "+test=reads_behind +cases=build/eco/src/tests/cases",
       "+test=virus +cases=build/eco/src/tests/cases",
       "+test=config +cases=build/eco/src/tests/cases",
       "+test=stalls +seed=1 +cases=build/eco/src/tests/cases",

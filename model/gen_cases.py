@@ -881,6 +881,26 @@ def case_err_saturation(lanes, report):
     return stream.beats, list(enumerate(frames))
 
 
+# A frame of two motions, then reads of ID back to back from the cycle after
+# its last beat. Replies then wait at every packet boundary of the south
+# stream while the passes run and the parameters are due.
+READS_BEHIND = 24000
+
+
+def case_reads_behind(lanes, report):
+    rng     = random.Random(97)
+    regions = [
+        Region("train",       rectangle(14, 22, 72, 24), ( 176.0,   0.08,    0.0,  -28.0,    0.0,   0.08)),
+        Region("background",  everywhere(),              ( -36.0,  -0.20,   0.04,   52.0,  -0.04,  -0.20)),
+    ]
+    frame  = smooth_field(regions, rng)
+    stream = Stream(0x6200)
+    stream.add(frame_beats(frame.words))
+    for _ in range(READS_BEHIND):
+        stream.read(gme.ID)
+    return stream.beats, [(0, frame)]
+
+
 CASES = {
     "smoke":          case_smoke,
     "workload":       case_workload,
@@ -892,6 +912,7 @@ CASES = {
     "rounding":       case_rounding,
     "err_header":     case_err_header,
     "err_saturation": case_err_saturation,
+    "reads_behind":   case_reads_behind,
 }
 
 
