@@ -254,10 +254,22 @@ def case_stalls(lanes, report):
 
 
 # Even lanes carry V0 and odd lanes V1, and each lane inverts its word every
-# cycle, so the four layers placed on V0, ~V0, V1 and ~V1 all take labels.
-VIRUS_WORDS = [0x5A5 << 20 | 0x2AA << 10 | 0x155,
-               0x3C3 << 20 | 0x199 << 10 | 0x0CC]
-INVERT      = 0xFFFFFFFF
+# cycle. Layers 0 and 1 share the blocks of V0 and ~V0, and layers 2 and 3
+# those of V1 and ~V1. Within a pair, one layer takes the plain word on the
+# near side of a diagonal of the frame and the inverted word on the far side,
+# and the other layer the opposite, so that every fit slopes in x and in y
+# and the prediction products change with every block.
+VIRUS_WORDS     = [0x5A5 << 20 | 0x2AA << 10 | 0x155,
+                   0x3C3 << 20 | 0x199 << 10 | 0x0CC]
+INVERT          = 0xFFFFFFFF
+VIRUS_PASSES    = 4
+VIRUS_LAMBDA    = 0x55
+
+# Diagonal of each pair: the far side is kx (2 xc + 1) + ky (2 yc + 1) >= 0
+VIRUS_DIAGONALS = [(17, 30), (17, -30)]
+
+# Least label changes between raster neighbours in any pass
+VIRUS_CHANGES   = 3 * BLOCKS // 4
 
 
 def virus_word(b, lanes):
@@ -265,32 +277,91 @@ def virus_word(b, lanes):
     return VIRUS_WORDS[lane % 2] ^ (INVERT if cycle % 2 else 0)
 
 
+def virus_layer(b, word):
+    pair     = 0 if word in (VIRUS_WORDS[0], VIRUS_WORDS[0] ^ INVERT) else 1
+    kx, ky   = VIRUS_DIAGONALS[pair]
+    far      = kx * (2 * XC[b] + 1) + ky * (2 * YC[b] + 1) >= 0
+    inverted = word != VIRUS_WORDS[pair]
+    return 2 * pair + (far != inverted)
+
+
+# Each host model is the model's own fit of the blocks that its layer is
+# meant to take, so that the first pass already labels close to the plan.
+def virus_models(words):
+    vectors = [gme.decode_vector(word) for word in words]
+    vx      = [vector[0] for vector in vectors]
+    vy      = [vector[1] for vector in vectors]
+    models  = []
+    for layer in range(LAYERS):
+        members  = [b for b, word in enumerate(words) if virus_layer(b, word) == layer]
+        sums     = gme.layer_sums(members, vx, vy, [0] * BLOCKS)
+        model, _ = gme.solve(sums, (0,) * 6, 0xFFF, 0, 0xFFF, 0xFFF)
+        models.append(model)
+    return models
+
+
+def slopes(model):
+    return model[1], model[2], model[4], model[5]
+
+
+# The frame runs again with PASSES at 1, 2 and so on, so that the models and
+# labels of every pass show. The lanes use the host models in pass 1 and the
+# refit of pass p - 1 in pass p.
+def check_virus(beats, report):
+    block  = gme.Gme().run(beats)
+    result = block.frames[0]
+    work   = dict(block.registers)
+    counts = histogram(block.field)
+    live   = [k for k in range(LAYERS) if result.mask >> k & 1]
+    models = [("host", gme.seed(counts, work)[0])]
+    passes = []
+    for number in range(1, result.passes + 1):
+        work[gme.PASSES] = number
+        passes.append(gme.run_frame(0, counts, [gme.decode_vector(word) for word in block.field], work))
+        models.append((f"refit {number}", passes[-1].models))
+    assert passes[-1].models == result.models and passes[-1].labels == result.labels
+
+    report.append(f"  virus: PASSES {result.passes}, LAMBDA {work[gme.LAMBDA]:#x}, "
+                  f"live {result.mask:04b}")
+    for name, layers in models:
+        shown = "  ".join(f"{k}: {' '.join(f'{value:6d}' for value in slopes(layers[k]))}" for k in live)
+        report.append(f"  virus {name:8s} a1 a2 b1 b2  {shown}")
+    for number, frame in enumerate(passes, start=1):
+        labels  = [frame.labels.count(k) for k in range(LAYERS)]
+        changes = sum(a != b for a, b in zip(frame.labels, frame.labels[1:]))
+        report.append(f"  virus pass {number}: inliers {frame.history[-1]}, labels {labels}, "
+                      f"changes between raster neighbours {changes} of {BLOCKS - 1}")
+        assert sum(frame.history[-1]) == BLOCKS, f"pass {number}: a block is an outlier"
+        assert all(labels), f"pass {number}: a layer takes no label"
+        assert changes >= VIRUS_CHANGES, f"pass {number}: {changes} label changes"
+
+    assert result.mask == 0b1111, f"live mask {result.mask:04b}"
+    assert work[gme.LAMBDA] != 0, "LAMBDA is 0"
+    for name, layers in models:
+        for k in live:
+            assert all(slopes(layers[k])), f"{name}: layer {k} has a zero slope {slopes(layers[k])}"
+
+
 def case_virus(lanes, report):
-    stream  = Stream(0x7600)
-    motions = [VIRUS_WORDS[0], VIRUS_WORDS[0] ^ INVERT, VIRUS_WORDS[1], VIRUS_WORDS[1] ^ INVERT]
+    words = [virus_word(b, lanes) for b in range(BLOCKS)]
+    for b in range(BLOCKS - lanes):
+        assert words[b] ^ words[b + lanes] == INVERT
+
+    stream = Stream(0x7600)
     stream.write(gme.SEED_CTRL, 0xF1)
-    for layer, word in enumerate(motions):
-        vx, vy, _ = gme.decode_vector(word)
-        for j, value in enumerate((16 * vx, 0, 0, 16 * vy, 0, 0)):
+    for layer, model in enumerate(virus_models(words)):
+        for j, value in enumerate(model):
             stream.write(gme.MODEL + 6 * layer + j, value & 0xFFFF)
     stream.write(gme.ERR_MAX, 0xFFF)
     stream.write(gme.T_MIN,   0xFFF)
     stream.write(gme.T_MAX,   0xFFF)
-    stream.write(gme.PASSES,  2)
-    stream.write(gme.LAMBDA,  0)
-
-    words = [virus_word(b, lanes) for b in range(BLOCKS)]
-    for b in range(BLOCKS - lanes):
-        assert words[b] ^ words[b + lanes] == INVERT
+    stream.write(gme.PASSES,  VIRUS_PASSES)
+    stream.write(gme.LAMBDA,  VIRUS_LAMBDA)
     stream.add(frame_beats(words))
     stream.read(gme.ID)
 
-    result  = gme.Gme().run(stream.beats).frames[0]
-    counts  = [result.labels.count(k) for k in range(LAYERS)]
-    changes = sum(a != b for a, b in zip(result.labels, result.labels[1:]))
-    report.append(f"  virus LANES {lanes}: labels per layer {counts}, "
-                  f"label changes between raster neighbours {changes} of {BLOCKS - 1}")
-    assert all(counts)
+    check_virus(stream.beats, report)
+    gme.clear_statistics()
     return stream.beats, []
 
 
