@@ -12,7 +12,7 @@ VIEWS_DIR = $(PROJECT_DIR)/build/views
 # Threads of each tool run, kept low so that a sign-off run fits beside it.
 CHECK_THREADS = 6
 
-.PHONY: routed-netlist equivalence check-route views reset-x netlist-bist bench-long fill-timing density
+.PHONY: routed-netlist equivalence check-route views reset-x netlist-bist bench-long fill-timing density virus-toggles
 
 # -----------------------------------------------------------------------------
 # Kit views
@@ -294,3 +294,26 @@ netlist-bist: routed-netlist
 	  $(SIM_MODELS) $(ROUTED_NETLIST) $(TB_DIR)/gme_tb.sv +test=bist $(BENCH_PLUSARGS) $(BIST_PLUSARGS)) > $(SIM_DIR)/bist.log 2>&1; \
 	status=$$?; tail -n 3 $(SIM_DIR)/bist.log; \
 	[ $$status -eq 0 ] && tail -n 1 $(SIM_DIR)/bist.log | grep -qx "BENCH PASS"
+
+# -----------------------------------------------------------------------------
+# Virus activity
+# -----------------------------------------------------------------------------
+
+# The bench's virus run on the RTL with the whole design dumped, and the bit
+# toggles of the lanes' prediction, the relabel costs and the field capture
+# registers inside the power window that the run prints. VIRUS_CASES is the
+# case folder, so that an older virus case can be measured the same way.
+VIRUS_CASES ?= tests/cases
+VIRUS_DIR   ?= $(PROJECT_DIR)/build/virus_toggles
+
+virus-toggles:
+	mkdir -p $(VIRUS_DIR)
+	(cd $(PROJECT_DIR) && $(SIMULATOR) sim --top gme_tb -nospecify --threads 4 --seed 1 \
+	  -vcd $(VIRUS_DIR)/virus.vcd $(SIM_MODELS) $(DESIGN_FILES) $(TB_DIR)/gme_tb.sv \
+	  +test=virus +cases=$(VIRUS_CASES) $(BENCH_PLUSARGS)) > $(VIRUS_DIR)/virus.log 2>&1; \
+	status=$$?; tail -n 3 $(VIRUS_DIR)/virus.log; \
+	[ $$status -eq 0 ] && tail -n 1 $(VIRUS_DIR)/virus.log | grep -qx "BENCH PASS"
+	cd $(PROJECT_DIR) && python3 scripts/virus_toggles.py --signals --log $(VIRUS_DIR)/virus.log $(VIRUS_DIR)/virus.vcd \
+	  > $(VIRUS_DIR)/toggles.txt
+	cat $(VIRUS_DIR)/toggles.txt
+	rm -f $(VIRUS_DIR)/virus.vcd
