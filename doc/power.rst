@@ -9,21 +9,168 @@ Power-virus sign-off of gme
 1 Virus workload
 ================
 
-The power virus is the bench run ``test=virus``. The host writes four layer
-models and sets ``ERR_MAX``, ``T_MIN`` and ``T_MAX`` to 4095, so that every
-block stays an inlier of every layer, and the field inverts every bit of
-every vector from one block to the next block of the same lane. Two
-fit-relabel passes then run with four live layers. The labels move among the
-four layers, so the relabel choice, the lanes' sums and the solver all
-switch on every cycle.
+The power virus is the bench run ``test=virus`` on the case
+``tests/cases/virus``, which ``model/gen_cases.py`` writes. The host loads
+four layer models through the ``MODEL`` registers with ``SEED_CTRL`` =
+0xF1, so that all four layers are live, sets ``ERR_MAX``, ``T_MIN`` and
+``T_MAX`` to 4095, so that every block stays an inlier, and sets ``PASSES``
+to 4 and ``LAMBDA`` to 0x55. One frame then follows, and its fit phase gives
+the power window.
+
+1.1 Field
+---------
+
+Even lanes carry the word V0 and odd lanes V1, and every lane inverts every
+bit of its word from one block to the next block that it processes (block
+``b`` to ``b + LANES``). At four lanes every row of the field therefore holds
+the same eight columns, repeated: V0, V1, V0, V1, ~V0, ~V1, ~V0, ~V1. The
+words are given in the following table.
+
+=====  ===========  ======  ======  ======
+Word   Value        vx      vy      err
+=====  ===========  ======  ======  ======
+V0     0x5A5AA955   341     -342    0x5A5
+~V0    0xA5A556AA   -342    341     0xA5A
+V1     0x3C3664CC   204     409     0x3C3
+~V1    0xC3C99B33   -205    -410    0xC3C
+=====  ===========  ======  ======  ======
+
+1.2 Layers
+----------
+
+Layers 0 and 1 share the blocks of V0 and ~V0, and layers 2 and 3 those of V1
+and ~V1. Within a pair, one layer is planned to take the plain word on one
+side of a diagonal of the frame and the inverted word on the other side, and
+the other layer the opposite. Each host model is the reference model's own
+fit of the blocks planned for its layer, so every layer's prediction sweeps
+from one word to its inverse across the frame, in x and in y, and the lanes'
+slope products change with every block. The planned sides are given in the
+following table, with ``s = 17 (2 xc + 1) + 30 (2 yc + 1)`` and
+``d = 17 (2 xc + 1) - 30 (2 yc + 1)``.
+
+=====  ===================  ===================
+Layer  Blocks of V0 or V1   Blocks of ~V0 or ~V1
+=====  ===================  ===================
+0      V0 where s < 0       ~V0 where s >= 0
+1      V0 where s >= 0      ~V0 where s < 0
+2      V1 where d < 0       ~V1 where d >= 0
+3      V1 where d >= 0      ~V1 where d < 0
+=====  ===================  ===================
+
+The model then relabels and refits freely. Its slopes, in 1/256 quarter-pel
+per block, are given in the following table for the host models, which the
+lanes use in pass 1, and for the refit after each pass. The lanes use refit
+``p`` in pass ``p + 1``, and refit 4 is the one sent.
+
+=======  ==========================  ==========================  ==========================  ==========================
+Models   Layer 0 a1, a2, b1, b2      Layer 1                     Layer 2                     Layer 3
+=======  ==========================  ==========================  ==========================  ==========================
+Host     -1457, -2488, 1457, 2488    1457, 2660, -1457, -2660    -873, 1490, -1748, 2984     872, -1593, 1747, -3190
+Refit 1  -1476, -2391, 1415, 2322    1442, 2667, -1382, -2578    -679, 1124, -1789, 2994     716, -1280, 1780, -3214
+Refit 2  -1473, -2325, 1463, 2149    1437, 2657, -1394, -2475    -630, 953, -1775, 2883      698, -1164, 1771, -3127
+Refit 3  -1495, -2154, 1515, 1903    1458, 2604, -1427, -2353    -628, 692, -1743, 2771      748, -972, 1755, -3042
+Refit 4  -1520, -2079, 1576, 1771    1513, 2578, -1483, -2211    -662, 462, -1713, 2555      799, -738, 1759, -2855
+=======  ==========================  ==========================  ==========================  ==========================
+
+Every block is an inlier in every pass. The labels of each pass are given in
+the following table, with the number of raster neighbours (block ``b`` and
+``b + 1``, of 8,159 pairs) whose labels differ.
+
+====  ============================  ==============
+Pass  Labels of layers 0 to 3       Label changes
+====  ============================  ==============
+1     2,024  1,836  2,236  2,064    7,565
+2     1,965  1,829  2,282  2,084    7,474
+3     1,947  1,816  2,306  2,091    7,429
+4     1,943  1,761  2,336  2,120    7,362
+====  ============================  ==============
+
+A block's neighbours in its row belong to the other pair, so the left
+penalty weighs alike on both layers of a pair. The upper block carries the
+same word, and away from the diagonals its label alternates between the two
+layers of the pair from one cycle to the next in every lane, because a lane
+alternates between the plain and the inverted word. The relabel unit's
+penalty operands therefore switch in most cycles. ``LAMBDA`` = 0x55 has
+alternate bits set (0xAA when doubled), and more than 7,300 label changes
+remain in every pass.
+
+The generator runs the frame with ``PASSES`` = 1 to 4 and stops ``make
+cases`` unless four layers are live, ``LAMBDA`` is not zero, every block is
+an inlier in every pass, a1, a2, b1 and b2 are non-zero in every live layer
+of the host models and of every refit, every layer takes labels in every
+pass with at least 6,120 label changes between raster neighbours, and every
+word inverts from block ``b`` to ``b + LANES``. The same checks pass at five
+and six lanes.
+
+1.3 Power window
+----------------
 
 The power window is the fit phase, from 1,000 cycles after the last vector
 beat to the first parameter beat, which the bench prints as
-``fit_start_ns`` and ``fit_end_ns`` (43,441 to 74,609 ns of the run, 31.2 us
-or 4,052 cycles). The simulation gives the activity of every one of the
-netlist's 550,765 pins, clock pins included (run spare-record, release
-1.3's layout). Glitches are not counted, since the
-activity comes from a simulation without cell delays.
+``fit_start_ns`` and ``fit_end_ns``. It opens in pass 1, after the seed, and
+holds the rest of the four passes with the solver after each. Sign-off's
+bench on the patched copy of release 1.4 (``signoff run signoff/gme_eco.toml
+--only lock,design,bench``, all 12 runs passed) gives the window of the
+four-pass virus in the following table. The two-pass virus is the case up
+to commit 4f8672d, with host models without slopes and ``LAMBDA`` = 0. Its
+window comes from the bench's virus run on the RTL of ``rtl/`` in ``make
+virus-toggles`` (section 1.4), which gives the four-pass virus the same
+window as sign-off's bench.
+
+================  =======================  ===========
+Virus             Window                   Cycles
+================  =======================  ===========
+Two passes        43,441 to 74,609 ns      4,052
+Four passes       43,441 to 109,300 ns     8,562
+================  =======================  ===========
+
+The frame takes 9,570 cycles from the last vector beat to the last
+parameter beat, well inside the run's watchdog of 40,000 cycles.
+
+1.4 Activity in the RTL
+-----------------------
+
+``make virus-toggles`` runs the virus on the RTL of ``rtl/``, whose lanes and
+relabel unit release 1.4 leaves as they are, in the simulator with the
+whole design dumped and counts with ``scripts/virus_toggles.py`` the bit
+toggles of each group of signals inside the window. The rates per bit and
+cycle are given in the following table for both viruses, over all four
+lanes. Each lane's products toggle in the four-pass virus.
+
+==========================================  =====  ==========  ===========
+Signals                                     Bits   Two passes  Four passes
+==========================================  =====  ==========  ===========
+``product_ax``, ``product_bx``              736    0           0.306
+``product_ay``, ``product_by``              736    0           0.010
+``total_x``, ``total_y``                    736    0.311       0.488
+``difference_x``, ``difference_y``          480    0.478       0.554
+``block_vx``, ``block_vy``, ``block_err``   128    0.895       0.900
+Penalty operands of the relabel             448    0           0.187
+Cost sums of the relabel                    448    0.336       0.335
+Field capture registers (``rdata``)         512    0           0
+==========================================  =====  ==========  ===========
+
+Two groups still toggle little. The products ``a2 yc`` and ``b2 yc`` change
+only when a lane moves to the next row, once every 30 cycles at four lanes,
+because ``yc`` is the same along a row. The field banks' capture registers
+do not toggle at all: words ``j`` and ``j + 8`` of one bank lie four cycles
+apart in the same lanes, so they are equal, every address of a bank holds
+the same word, and every read returns it. The lanes' input registers
+behind the capture (``block_vx``, ``block_vy``, ``block_err``) invert in
+every cycle of a pass, 0.90 per bit and cycle over a window that also holds
+the solver's tails. The macros count at one access a cycle
+through the limits in any case (section 1.5).
+
+Sections 2 and 3 give runs made with the two-pass virus. No layout run has
+used the four-pass virus yet.
+
+1.5 Macros
+----------
+
+In run spare-record (release 1.3's layout) the power check took the activity
+of every one of the netlist's 550,765 pins, clock pins included, from the
+simulation of the window. Glitches are not counted, since the activity comes
+from a simulation without cell delays.
 
 Each macro adds its characterized power at one access per cycle at 130 MHz
 on top of its simulated accesses, from the largest access energy in its

@@ -56,9 +56,10 @@ Case              Content
 ================  ===============================================================
 smoke             One frame, three affine regions with noise and outliers
 workload          Three frames back to back, two to four regions each
-virus             Host models for four layers, ``ERR_MAX``, ``T_MIN`` and
-                  ``T_MAX`` at 4095, a field inverted from each block to the
-                  next block of the same lane, two passes
+virus             Host models for four layers with every slope non-zero,
+                  ``ERR_MAX``, ``T_MIN`` and ``T_MAX`` at 4095, ``LAMBDA`` =
+                  0x55, a field inverted from each block to the next block
+                  of the same lane, four passes (doc/power.rst, section 1)
 config            Register writes and reads, defaults, unknown and read-only
                   addresses, every ``MODEL`` word written by configuration word,
                   read back and used as a host layer, and a write of each
