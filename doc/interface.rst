@@ -137,12 +137,16 @@ The input unit counts a frame as open from its first-pair beat until its
 A beat is transferred at a rising edge of ``clk`` where ``s_valid`` and
 ``s_ready`` are both high. Once ``s_valid`` is high it stays high, with
 ``s_data``, ``s_kind`` and ``s_last`` stable, until the beat is transferred.
-Packets never interleave. A status reply that is ready while another packet
-is in progress waits for that packet's last beat. At a packet boundary a
-waiting status reply goes before a waiting parameter or label packet. The
-order of status replies against parameter and label packets therefore depends
-on timing, while the order within each kind is the order of the requests and
-of the frames.
+Packets never interleave. A read's reply counts as waiting from the edge
+after the one that transfers the read, when no beat waits ahead of it in the
+input. A status reply that is ready while another packet is in progress
+waits for that packet's last beat. At a packet boundary a waiting status
+reply goes before a waiting parameter or label packet, unless the packet
+started last was a status reply, in which case the parameter or label packet
+goes. A waiting parameter or label packet is thus passed by at most one
+status reply. The order of status replies against parameter and label
+packets therefore depends on timing, while the order within each kind is the
+order of the requests and of the frames.
 
 =======  ===========  ========  ============================================
 s_kind   Packet       Beats     Sent
