@@ -17,12 +17,21 @@ RELEASE_1_2         = a66cbb45fc06cfec6e4df5b9f427a25e7409dadb
 RELEASE_1_2_DIR     = $(PROJECT_DIR)/build/release_1_2
 RELEASE_1_2_RESULTS = $(RELEASE_1_2_DIR)/build/flow/lanes_4/results/ihp-sg13g2/gme/eco
 
+# The delivered RTL and benches are rtl/ and tb/ with the patches in eco/,
+# applied to a copy (eco/sources.mk). The layout, the project's checks and
+# sign-off all take that copy.
+RTL_FILES      = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
+TB_DIR         = $(ECO_SRC)/tb
+DESIGN_JSON    = eco/design.json
+BENCH_PLUSARGS = +cases=$(ECO_SRC)/tests/cases
+
+include eco/sources.mk
 include tools/tools.mk
 include tools/signoff.mk
-include eco/sources.mk
-include tools/eco.mk
 
-.PHONY: all ci cases bench mutants early release-1.1 release-1.2 frozen signoff signoff-1.3 signoff-run clean
+$(SYNTH_DIR)/inputs.sha: $(ECO_SRC)/inputs.sha
+
+.PHONY: all ci cases bench mutants early release-1.1 release-1.2 frozen signoff signoff-run clean
 
 all: ci
 
@@ -38,10 +47,10 @@ cases:
 # Function
 # -----------------------------------------------------------------------------
 
-bench:
+bench: eco-sources
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-mutants:
+mutants: eco-sources
 	$(SIGNOFF) run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
 
 # -----------------------------------------------------------------------------
@@ -99,9 +108,7 @@ ci: $(CI_STEPS)
 # -----------------------------------------------------------------------------
 
 # SIGNOFF_FLAGS=--release makes the same run the release run. The clock is
-# checked on the routed layout with its extracted wires. make signoff judges
-# release 1.4, the metal-only ECO on release 1.3, and make signoff-1.3 the
-# base layout of release 1.3.
+# checked on the routed layout with its extracted wires.
 SIGNOFF_FLAGS ?=
 SIGNOFF_NAME  ?= full
 
@@ -118,11 +125,7 @@ signoff-run:
 	tail -n 1 $(CHECK_DIR)/bench_long.make.log; \
 	exit $$status
 
-signoff: eco eco-checks
-	$(MAKE) -f $(PROJECT_DIR)/Makefile $(ECO_CHECK_SETTINGS) CONFIG=$(ECO_CONFIG) SIGNOFF_NAME=eco \
-	  FINAL_SDC=$(ECO_RESULTS)/6_1_fill.sdc SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" -o finish views signoff-run
-
-signoff-1.3: release-1.2 synth finish views check-floorplan $(LAYOUT_CHECKS)
+signoff: release-1.2 synth finish views check-floorplan $(LAYOUT_CHECKS)
 	$(MAKE) -f $(PROJECT_DIR)/Makefile SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" signoff-run
 
 clean:

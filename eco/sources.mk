@@ -1,19 +1,15 @@
 # =============================================================================
-# sources.mk    Patched RTL, benches and cases of the ECO
+# sources.mk    Patched copy of the RTL, benches and cases
 # =============================================================================
 
-# Included by the project's Makefile, which sets PROJECT_DIR. The ECO's RTL
-# and bench changes are patches on a copy of rtl/, tb/ and tests/cases/
+# Included by the project's Makefile, which sets PROJECT_DIR. The changes
+# since the RTL freeze are patches on a copy of rtl/, tb/ and tests/cases/
 # under build/eco/src/, so that the frozen sources stay as they are.
 SIGNOFF     ?= signoff
 ECO_DIR      = $(PROJECT_DIR)/build/eco
 ECO_SRC      = $(ECO_DIR)/src
-ECO_CONFIG   = signoff/gme_eco.toml
 ECO_REVISION = 2
 LANES       ?= 4
-
-# Options of the sign-off runs below, such as -j 6
-ECO_SIGNOFF_FLAGS ?=
 
 # The RTL first, then the bench, then any other patch in name order
 ECO_PATCHES = eco/rtl.patch eco/bench.patch \
@@ -24,7 +20,7 @@ ECO_INPUTS = $(patsubst $(PROJECT_DIR)/%,%,$(sort $(wildcard $(PROJECT_DIR)/rtl/
                $(wildcard $(PROJECT_DIR)/tests/cases/*/*))) \
              $(ECO_PATCHES) model/gme_model.py model/gen_cases.py eco/sources.mk
 
-.PHONY: eco-sources eco-bench eco-mutants eco-force
+.PHONY: eco-sources eco-force
 
 # -----------------------------------------------------------------------------
 # Patched copy
@@ -62,13 +58,3 @@ $(ECO_SRC)/inputs.sha: $(ECO_DIR)/inputs.sha
 eco-sources: $(ECO_SRC)/inputs.sha
 
 eco-force:
-
-# -----------------------------------------------------------------------------
-# Function of the patched copy
-# -----------------------------------------------------------------------------
-
-eco-bench: eco-sources
-	cd $(PROJECT_DIR) && $(SIGNOFF) run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) --only lock,design,bench --out $(PROJECT_DIR)/build/signoff/eco_bench
-
-eco-mutants: eco-sources
-	cd $(PROJECT_DIR) && $(SIGNOFF) run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) --only mutants --out $(PROJECT_DIR)/build/signoff/eco_mutants

@@ -3,7 +3,7 @@
 # =============================================================================
 
 include = "signoff/gme.limits.toml"
-design  = "design.json"
+design  = "eco/design.json"
 
 # The layout run below build/flow and its variant; another is judged with
 # -D run=NAME or -D variant=NAME.
@@ -61,7 +61,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # The virus run's fit phase, from 1,000 cycles after the last vector beat to
 # the first parameter beat
 [power]
-workload = "test=virus"
+workload = "test=virus,cases=cases"
 from_ns  = "fit_start_ns"
 to_ns    = "fit_end_ns"
 
