@@ -75,7 +75,8 @@ its net. The chip feeds each rail, VDD
 and VSS, through five taps from its TopMetal2 straps on the block's long
 centre line, at 0.1, 0.3, 0.5, 0.7 and 0.9 of the width. Each tap lands on
 the TopMetal1 stripe of its net nearest that point, as the following table
-gives (sign-off configuration, matching the stripes of layout lay5).
+gives (sign-off configuration, matching the stripes of release 1.5's
+layout).
 
 =====  ========  ===========  ===========  ===========
 Tap    Place     VDD x (um)   VSS x (um)   y (um)
@@ -120,26 +121,24 @@ tp_clk   40 ns       Asynchronous to ``clk``, not used in ``scan``
 The tree inside the block is built for skew within 0.6 ns and insertion
 delay within 3.0 ns at every corner, so that its ports balance with the
 neighbours. The following table gives the routed tree of the delivered
-layout, release 1.3's, which release 1.4 keeps (run spare-3, a06c76e).
-The project's clock script measured it on the extracted wires
-(``make clock-check CLOCK_STAGE=6_final``) over every register and macro
-clock pin on ``clk``. Insertion delay is the latest arrival from the ``clk`` pin, and
-skew the larger spread of the late or the early arrivals, with the OCV
-derates.
+layout, release 1.5's (layout new1, commit 8f4632d). The project's clock
+script measured it on the extracted wires (``make clock-check
+CLOCK_STAGE=6_final``) over the 22,761 register and 40 macro clock pins on
+``clk``. Insertion delay is the latest arrival from the ``clk`` pin, skew
+the larger spread of the late or the early arrivals, and the mean the
+average late arrival at the registers, all with the OCV derates.
 
-=========  =========  ===============
-Corner     Skew (ns)  Insertion (ns)
-=========  =========  ===============
-slow       0.342      2.371
-typical    0.221      1.558
-fast       0.141      1.093
-=========  =========  ===============
+=========  =========  ===============  ======================
+Corner     Skew (ns)  Insertion (ns)   Mean at registers (ns)
+=========  =========  ===============  ======================
+slow       0.452      2.563            2.383
+typical    0.279      1.667            1.557
+fast       0.177      1.151            1.083
+=========  =========  ===============  ======================
 
 The port budgets of section 4 count from the mean arrival at the block's
 registers, so the chip's tree must treat the ``clk`` pin as a sink whose
-registers see the edge later by that mean arrival. The mean lies below the
-insertion delay in the table by at most the skew. No run record gives the
-mean itself.
+registers see the edge later by the mean in the table.
 
 3.2 Resets and modes
 --------------------
@@ -208,8 +207,9 @@ registered on their side of the block. Inputs are driven by
 
 Scan is multiplexed-D in 16 chains, chain ``k`` from ``scan_in[k]`` to
 ``scan_out[k]``. The layout stitches them after global placement, so the
-synthesized netlist has none. On the delivered layout (run spare-3) the
-chains hold 22,546 flip-flops, 1,409 or 1,410 a chain. Each chain takes a
+synthesized netlist has none. On the delivered layout (layout new1) the
+chains hold 22,550 flip-flops, 1,410 in chains 0 to 5 and 1,409 in each of
+the others. Each chain takes a
 horizontal band of the core, chain 0 the southernmost, and both its ends
 lie near the west edge.
 Every chain ends on a flip-flop with a reset, so ``scan_out`` is known once
@@ -219,16 +219,11 @@ To shift, hold ``scan_mode`` at 1 and ``bist_mode`` at 0, set both resets
 high and ``scan_en`` to 1, and run ``clk`` at 20 ns (50 MHz). ``tp_clk`` is
 not used. The project's shift simulation changes ``scan_in`` and samples
 ``scan_out`` at the falling edge of ``clk``. On the same layout it shifts a
-pattern through all 16 chains of the final netlist (``make scan-shift``,
-run spare-3), and no capture cycle has been simulated.
+pattern through all 16 chains of the final netlist (``make scan-shift``),
+and no capture cycle has been simulated.
 
-Scan does not reach the 330 spare flip-flops. From release 1.4, three of
-them hold the error flags of ``STATUS`` (bits 5 to 7). A metal-only change
-can neither swap them for scan flip-flops nor add the muxes that a chain
-needs, so they stay outside the chains, and the flags are tested through
-reads of ``STATUS`` instead. The chains keep their 22,546 flip-flops, and
-331 flip-flops of the block are not in a chain: the three flags, the 327
-unused spares and none other.
+Scan does not reach the 330 spare flip-flops, which are the only
+flip-flops of the block outside the chains.
 
 5.2 Memory BIST
 ---------------
@@ -275,8 +270,9 @@ cell of its own cluster and every output is open, so the spares hold
 constant values and draw leakage alone, except the 330 spare flip-flops,
 whose clock pins are on the clock tree and are held in reset. The
 following table gives the spare cells by type and by region along the
-length, from the final DEF of release 1.3. A cluster counts in the region
-of its west edge.
+length. A cluster counts in the region of its west edge. The general
+clusters stand where release 1.3 placed them, and the 12 control clusters
+follow the output register, inside the centre.
 
 ==================  =========  =========  =========  =========  =========  =========  =========
 Cell                West end   Lane 0     Lane 1     Centre     Lane 2     Lane 3     Total
@@ -301,64 +297,12 @@ Control clusters    0          0          0          12         0          0    
 Cells               95         494        342        1632       342        494        3399
 ==================  =========  =========  =========  =========  =========  =========  =========
 
-Release 1.4, the metal-only change of the error flags, uses 48 spares in
-12 clusters, beside the register file, the output unit and the input unit.
-The following table gives the clusters in use, with the lower left corner
-of each, from the stage's list (``spares_used.csv`` beside the final DEF,
-with the net of every pin).
+No spare cell is in use. Release 1.4 made the error flags of ``STATUS`` by
+a metal-only change on release 1.3 with 48 spares in 12 clusters near the
+register file, and release 1.5 carries that change in its RTL.
 
-============  ============  ==========================================================
-Cluster       x, y (um)     Spares in use
-============  ============  ==========================================================
-spare_c007    1936, 514     ``nor2_1``
-spare_g016    2433, 166     ``buf_2``
-spare_g053    1898, 469     ``a21oi_1``, ``inv_2``, ``nor2_1``
-spare_g054    2072, 469     ``a21oi_1``, ``dfrbp_1``, ``inv_2``, ``nand2_1``, ``nor2_1``
-spare_g081    1812, 620     ``mux2_1``, ``nand3_1``, 2 ``nand2_1``, 2 ``nor2_1``, ``buf_2``,
-                            ``inv_2``
-spare_g082    1985, 620     ``a21oi_1``, ``nand3_1``, 2 ``nand2_1``, 2 ``nor2_1``, 2 ``buf_2``,
-                            2 ``inv_2``
-spare_g083    2159, 620     ``a21oi_1``, ``buf_2``, ``inv_2``, ``nor2_1``
-spare_g084    2331, 620     ``a21oi_1``, ``inv_2``, ``nor2_1``
-spare_g107    1379, 767     ``buf_2``
-spare_g110    1898, 767     ``nand3_1``, 2 ``nand2_1``, 2 ``nor2_1``, 2 ``inv_2``
-spare_g111    2072, 767     2 ``dfrbp_1``, 2 ``nand2_1``
-spare_g141    2331, 919     ``buf_2``
-============  ============  ==========================================================
-
-All of them lie in the centre of the block, between x = 1,379 and 2,462
-um. The following table gives the spares in use and still free by type,
-in the centre clusters that release 1.4 draws from and in the whole block.
-
-==================  =========  =========  ===============  ==========
-Cell                Total      In use     Free in the      Free
-                                          12 clusters      in all
-==================  =========  =========  ===============  ==========
-``dfrbp_1``         330        3          19 (5 shut in)   327
-``mux2_1``          189        1          12               188
-``a21o_1``          96         0          8                96
-``a21oi_1``         165        5          6                160
-``o21ai_1``         165        0          11               165
-``nand3_1``         165        3          8                162
-``nor3_1``          177        0          12               177
-``nand2_1``         330        9          13               321
-``nor2_1``          342        11         12               331
-``nand3b_1``        12         0          1                12
-``nand2b_1``        12         0          1                12
-``nor4_1``          12         0          1                12
-``buf_2``           342        7          16 (2 shut in)   335
-``inv_2``           330        9          13               321
-``tielo``           732        ---        50               732
-Cells               3399       48         ---              3351
-==================  =========  =========  ===============  ==========
-
-Seven spares near the register file are counted free but could not be
-used: both buffers of cluster g054 and five flip-flops (one of g054, both
-of g082 and both of g083). The router found no access to their outputs
-under the held wiring of release 1.3, and the ECO stage left them out.
-
-The next base layout's spare plan should change the following, from what
-this change met (runs/eco_release_1_4.rst).
+A later spare plan should change the following, from what that change met
+(runs/eco_release_1_4.rst).
 
 - The reply queue's read mux in the output unit and the register file's
   read mux hold the nets that an ECO of the register map cuts. No cluster

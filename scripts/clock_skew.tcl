@@ -114,6 +114,13 @@ set insertion    [lindex $late_last 1]
 lassign [extremes $registers 1] register_first register_last
 lassign [extremes $macros 1] macro_first macro_last
 
+# The chip balances its tree on the mean late arrival at the registers
+set register_sum 0.0
+foreach register $registers {
+  set register_sum [expr {$register_sum + [lindex $register 1]}]
+}
+set register_mean [expr {$register_sum / [llength $registers]}]
+
 # Lead of each macro's clock pin over the registers within 150 um of the
 # macro's outline.
 set near 150.0
@@ -147,7 +154,7 @@ proc say {text} {
 
 say [format "corner %s, clock %s: %d register and %d macro clock pins" $corner $clock_name \
   [llength $registers] [llength $macros]]
-say [format "registers   late arrival %.3f to %.3f ns" [lindex $register_first 1] [lindex $register_last 1]]
+say [format "registers   late arrival %.3f to %.3f ns, mean %.3f ns" [lindex $register_first 1] [lindex $register_last 1] $register_mean]
 say [format "macros      late arrival %.3f to %.3f ns" [lindex $macro_first 1] [lindex $macro_last 1]]
 say [format "earliest    %.3f ns at %s" [lindex $late_first 1] [lindex $late_first 0]]
 say [format "latest      %.3f ns at %s" [lindex $late_last 1] [lindex $late_last 0]]
