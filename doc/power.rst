@@ -161,15 +161,14 @@ every cycle of a pass, 0.90 per bit and cycle over a window that also holds
 the solver's tails. The macros count at one access a cycle
 through the limits in any case (section 1.5).
 
-Sections 2 and 3 give runs made with the two-pass virus. No layout run has
-used the four-pass virus yet.
+Sections 2 and 3 give both viruses on release 1.5's layout.
 
 1.5 Macros
 ----------
 
-In run spare-record (release 1.3's layout) the power check took the activity
-of every one of the netlist's 550,765 pins, clock pins included, from the
-simulation of the window. Glitches are not counted, since the activity comes
+On release 1.5's layout the power check takes the activity of every one of
+the netlist's 550,948 pins, clock pins included, from the simulation of the
+window. Glitches are not counted, since the activity comes
 from a simulation without cell delays.
 
 Each macro adds its characterized power at one access per cycle at 130 MHz
@@ -190,27 +189,27 @@ Total                                   18                     141.2 mW
 =======
 
 Sign-off's power check reads the final netlist with its extracted wires at
-the typical corner. The power over the window of run spare-record (release
-1.3's layout, commit a06c76e) is given in the following table, with that of
-run lay5-full (layout lay5, commit b14c1b6, kept by releases 1.1 and 1.2).
-The macros' part holds the characterized power of section 1 and their
+the typical corner. The power over the window on release 1.5's layout
+(layout new1, commit 8f4632d) is given in the following table for the
+four-pass virus (run new1-ir-v2) and the two-pass virus (run new1-ir). The
+macros' part holds the characterized power of section 1.5 and their
 simulated accesses.
 
 =====================  ==============  ==============
-Part                   spare-record    lay5-full
+Part                   Four passes     Two passes
 =====================  ==============  ==============
-Sequential cells       110.8 mW        108.9 mW
-Combinational cells    30.2 mW         31.0 mW
-Clock tree             33.7 mW         31.2 mW
+Sequential cells       110.9 mW        111.6 mW
+Combinational cells    36.1 mW         32.2 mW
+Clock tree             34.5 mW         34.5 mW
 Macros                 145.3 mW        145.3 mW
 Leakage                0.1 mW          0.1 mW
-Total                  320.0 mW        316.4 mW
+Total                  326.8 mW        323.6 mW
 =====================  ==============  ==============
 
-The 3,399 spare cells take 2.30 mW in the sequential and combinational
-parts, nearly all of it the clock pins of the 330 spare flip-flops, and
-0.5 uW of leakage. The tree's buffers that drive them are in the clock
-tree's part.
+The four-pass virus adds 3.9 mW in the combinational cells, where the
+lanes' products, the adders of the predictions and the relabel penalty
+lie, and 0.7 mW less in the sequential cells. The 3,399 spare cells take
+about 2.3 mW, nearly all of it the clock pins of the 330 spare flip-flops.
 
 3 Static IR drop
 ================
@@ -223,24 +222,28 @@ those ten points as ideal sources and nothing else.
 The specification's limit is 24 mV (2%) a rail at 1.25 times the virus
 power. Static drop scales with the current, so at the virus power itself
 the limit is 2% / 1.25 = 1.6%, 19.2 mV of 1.2 V, which is the figure that
-sign-off checks. The result of run spare-record is given in the following
-table, with the drop at 1.25 times the virus power worked out from it.
+sign-off checks. The results on release 1.5's layout are given in the
+following table, with the drop at 1.25 times the virus power worked out
+from them.
 
-=====  =============  ===============  ===================  ==========================
-Rail   Virus power    Limit            At 1.25 times        Worst point
-=====  =============  ===============  ===================  ==========================
-VDD    1.50%          1.6%, 19.2 mV    1.88%, 22.5 mV       centre, x 2,091 um
-       18.0 mV
-VSS    1.44%          1.6%, 19.2 mV    1.80%, 21.6 mV       centre, x 2,086 um
-       17.3 mV
-=====  =============  ===============  ===================  ==========================
+=====  ============  ===============  ===============  ===================  ==========================
+Rail   Virus         Virus power      Limit            At 1.25 times        Worst point
+=====  ============  ===============  ===============  ===================  ==========================
+VDD    Four passes   1.51%, 18.1 mV   1.6%, 19.2 mV    1.89%, 22.7 mV       east end, x 4,954 um
+VDD    Two passes    1.50%, 18.0 mV   1.6%, 19.2 mV    1.88%, 22.5 mV       east end, x 4,954 um
+VSS    Four passes   1.42%, 17.1 mV   1.6%, 19.2 mV    1.78%, 21.3 mV       centre, x 1,971 um
+VSS    Two passes    1.42%, 17.0 mV   1.6%, 19.2 mV    1.77%, 21.3 mV       centre, x 1,971 um
+=====  ============  ===============  ===============  ===================  ==========================
 
-Both worst points lie in the centre unit's band at y 352 to 355 um, midway
-between the second and third taps and next to the south label buffer, where
-the logic is densest. On lay5 they lay at the east end beyond the fifth tap,
-at 17.7 and 16.4 mV.
+The worst point of VDD lies at the east end beyond the fifth tap (y 953
+um), in lane 3's delay registers, which the supply reaches from one side
+alone. The worst point of VSS is a leaf buffer of the solver's clock tree
+in the centre, midway between the second and third taps (y 903 um), where
+the logic is densest. The four-pass virus raises the drop by 0.1 mV at both
+worst points, because its extra power lies in the lanes and the relabel
+unit, spread along the length.
 
-The maps below draw the drop of run spare-record at every supply pin, blue
+The maps below draw the drop of run new1-ir-v2 at every supply pin, blue
 for none and red for 19.2 mV, with the taps as black squares, the worst
 point as a white cross and the colour scale in mV underneath.
 ``scripts/ir_map.py`` draws them from the check's voltage files.
@@ -265,18 +268,20 @@ No.    Change                                             VDD                VSS
 2      Change 1 with the rail stacks of two cuts a layer  1.48%, 17.7 mV     1.37%, 16.4 mV     lay5-full: setup
        and the fitted wire estimates (layout lay5)                                              +0.188 ns, hold
                                                                                                 +0.080 ns by sign-off
+---    None for release 1.5: the grid of change 2 under   1.51%, 18.1 mV     1.42%, 17.1 mV     new1-quick: setup
+       the four-pass virus (layout new1)                                                        +0.153 ns, hold
+                                                                                                +0.090 ns by sign-off
 =====  =================================================  =================  =================  ======================
+
+The drop under the four-pass virus stays within 1.6% on both rails, so the
+grid was not changed for it.
 
 5 Hot spots
 ===========
 
-On lay5 the densest logic and the clock buffers midway between taps were
-not the hot spots, as the following figures of run lay5-full show. On
-release 1.3's layout they are (section 3). On lay5 the worst clock buffer of VDD is the one at
-the east end (17.7 mV), and the worst of VSS, ``clkbuf_19_34__f_clk`` at
-the west end, reads 16.3 mV. Near x 2,000 um, midway between the second
-and third taps, the worst VDD pin reads 16.6 mV and the worst VSS pin, a
-clock buffer, 16.3 mV. No cells were spread for the drop.
+On release 1.5's layout the hot spots are the east end beyond the fifth
+tap for VDD and the centre, midway between the second and third taps, for
+VSS (section 3). No cells were spread for the drop.
 
 The stacks from the rails to TopMetal1 have two cuts a layer in lay5, for
 routing room, against ten or more in pgrid3. An estimate before the change

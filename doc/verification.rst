@@ -110,7 +110,9 @@ Verilator, as the sign-off command runs it. Each run ends with
 =================  ===========================================================
 Run                Checks
 =================  ===========================================================
-test=smoke         Every south beat of the smoke case
+test=smoke         Every south beat of the smoke case. Outside sign-off's
+                   list, which holds twelve runs, since test=resets sends
+                   the smoke case whole
 test=workload      Three frames back to back; prints the frame latency
 test=virus         Power-virus activity; prints ``fit_start_ns`` and
                    ``fit_end_ns`` around the passes
@@ -148,7 +150,7 @@ test=bist          A core reset stops a running BIST and clears its state,
                    then March C- passes on all 18 macros
 test=bist_fault    As bist, and a stuck bit in one label macro's model is
                    reported
-test=reads_behind  Release 1.4's bench only. The reads_behind case with the
+test=reads_behind  The reads_behind case with the
                    reads back to back from the edge after the frame's last
                    beat and ``s_ready`` high. Fails when the frame latency
                    exceeds 20,000 cycles, when the label packet has not ended
@@ -271,7 +273,7 @@ of one pass, is now the bench's least latency figure.
 
 Release 1.4's revision and error flags are checked by the patched bench of
 ``eco/bench.patch`` and ``eco/reset.patch``, which runs on the patched copy
-of the RTL under ``build/eco/src`` (``make eco-bench``). Every run compares
+of the RTL under ``build/eco/src`` (``make bench``). Every run compares
 ``ID`` with revision 2 in its status packets and test-port reads. The runs
 frame_errors and err_header check each flag at its counter's first count,
 at saturation, after a core reset in mid-frame and in the first cycle after

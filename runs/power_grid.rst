@@ -97,3 +97,25 @@ tap, with setup +0.188 ns and hold +0.080 ns. That is 1.5 mV of margin on
 VDD. The grid has not been tried with stacks of more cuts on the final
 placement, so how much of the 3.0 mV over pgrid3 the stacks take is not
 known. doc/power.rst collects the grid changes and the final maps.
+
+5 Release 1.5
+=============
+
+Release 1.5's virus drives the lanes' slope products and the relabel
+penalty, which the earlier virus left at rest. On layout new1, the grid of
+change 2 unchanged, sign-off's IR check read the following drop for both
+viruses (runs/release_1_5.rst, section 4).
+
+==========  =================  =================  =================
+Rail        new1-ir, two       new1-ir-v2, four   new2-ir, four
+            passes             passes             passes, 4 cuts
+==========  =================  =================  =================
+VDD         1.50%, 18.0 mV     1.51%, 18.1 mV     1.35%, 16.2 mV
+VSS         1.42%, 17.0 mV     1.42%, 17.1 mV     1.29%, 15.5 mV
+Power       323.6 mW           326.8 mW           324.2 mW
+==========  =================  =================  =================
+
+The drop stays within 1.6%, so the grid was not changed. Trial new2, run
+beside new1 in case the virus had raised the drop past the limit, took the
+rail stacks from two to four cuts a layer and gained 1.6 to 1.9 mV, at a
+global-route overflow of 128 against 38, and is not part of the release.
