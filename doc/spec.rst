@@ -361,13 +361,13 @@ The block holds 18 of the kit's SRAM macros, each behind a wrapper that ties
 ``A_DLY`` and ``B_DLY`` to 1, selects the BIST port in ``bist`` mode, and
 captures every read in a register at the macro's pins.
 
-==============================  =====  ===================================
-Macro                           Count  Use
-==============================  =====  ===================================
-RM_IHPSG13_1P_512x64_c2_bm_bist  8     Vector field V0 to V7
-RM_IHPSG13_2P_512x32_c2_bm_bist  2     Partial histograms H0 and H1
-RM_IHPSG13_1P_256x16_c2_bm_bist  8     Label buffers A and B, four each
-==============================  =====  ===================================
+===============================  =====  ===================================
+Macro                            Count  Use
+===============================  =====  ===================================
+RM_IHPSG13_1P_512x64_c2_bm_bist  8      Vector field V0 to V7
+RM_IHPSG13_2P_512x32_c2_bm_bist  2      Partial histograms H0 and H1
+RM_IHPSG13_1P_256x16_c2_bm_bist  8      Label buffers A and B, four each
+===============================  =====  ===================================
 
 Beat ``j`` of a frame is stored in bank ``j mod 8`` at address ``j div 8``.
 Label word ``w`` holds blocks ``8w`` to ``8w + 7`` (block ``8w + i`` in bits

@@ -49,7 +49,7 @@ release-1.0         9c6bddf  release      +0.188 so  0        +0.080    241     
 fill1 sign-off      ac20e3b  sign-off     +0.188 so  0        +0.080    241       0      4.412       metal_fill
 release-1.1         52f2fac  release      +0.188 so  0        +0.080    241       0      4.412       release_1_1
 eco-1               uncomm.  ECO, equiv   ---        ---      ---       ---       0      ---         eco_header
-eco                 e4d5d05  ECO to GDS   +0.250 new ---      +0.301    ---       0      4.412       eco_header
+eco                 e4d5d05  ECO to GDS   +0.250     ---      +0.301    ---       0      4.412       eco_header
 eco-record          e4d5d05  sign-off     +0.188 so  0        +0.080    ---       0      4.412       eco_header
 eco-function        4e3a18e  function     ---        ---      ---       ---       ---    ---         eco_header
 release-1.2         a66cbb4  release      +0.188 so  0        +0.080    ---       0      4.412       release_1_2
@@ -69,7 +69,7 @@ eco14-7             ---      ECO GDS      -2.767     ---      +0.101    ---     
 eco14-8             ---      ECO GDS      -0.051     ---      +0.101    ---       0      4.308       eco_release_1_4
 eco14-9             ---      ECO GDS      -1.273     ---      +0.101    ---       0      4.308       eco_release_1_4
 eco14-10            13b4572  ECO GDS      +0.216     0        +0.101    ---       0      4.308       eco_release_1_4
-eco14-10 sign-off    13b4572  slack only   -0.130 so  ---      +0.062    ---       ---    ---         eco_release_1_4
+eco14-10 so         13b4572  slack only   -0.130 so  ---      +0.062    ---       ---    ---         eco_release_1_4
 eco14-11            ---      slack only   -0.189 so  ---      +0.062    ---       0      4.308       eco_release_1_4
 eco14-12            ---      slack only   -0.241 so  ---      +0.062    ---       0      4.308       eco_release_1_4
 eco14-13            2b675bf  slack only   -0.045 so  ---      +0.062    ---       0      4.308       eco_release_1_4
@@ -79,6 +79,15 @@ eco14-16            0f3f082  slack only   +0.216 so  0        +0.062    ---     
 release-1.4-run     8b9eaf5  release      +0.216 so  0        +0.062    ---       0      4.308       eco_release_1_4
 eco14-17            ---      ECO GDS      ---        ---      ---       ---       0      4.308       eco_release_1_4
 release-1.4-equiv   cd1f91f  equiv, rtl   ---        ---      ---       ---       ---    ---         eco_release_1_4
+reads-behind-1.4    7c6a418  bench        ---        ---      ---       ---       ---    ---         release_1_5
+reads-behind-fix    7c6a418  bench        ---        ---      ---       ---       ---    ---         release_1_5
+new1                8f4632d  GDS          +0.16      0        ---       38        0      4.318       release_1_5
+new1-quick          8f4632d  slack only   +0.153 so  0        +0.090    ---       ---    ---         release_1_5
+new1-ir             8f4632d  power, IR    ---        ---      ---       ---       ---    ---         release_1_5
+new1-ir-v2          8f4632d  power, IR    ---        ---      ---       ---       ---    ---         release_1_5
+new2                8f4632d  GDS          +0.21      0        ---       128       0      ---         release_1_5
+new2-quick          8f4632d  slack only   +0.177 so  0        +0.071    ---       ---    ---         release_1_5
+new2-ir             8f4632d  power, IR    ---        ---      ---       ---       ---    ---         release_1_5
 ==================  =======  ===========  =========  =======  ========  ========  =====  ==========  ================
 
 In the eco row, the slacks are those of the ECO's new paths (make
@@ -105,3 +114,11 @@ added or moved.
 r13-base and spare-1 stopped at the clock check after the tree, on an
 insertion delay of 3.072 and 3.037 ns at the slow corner. spare-record ran
 eleven of sign-off's checks with ``--record`` on spare-3's layout.
+
+reads-behind-1.4 ran sign-off's bench on release 1.4's RTL, the patched
+copy without ``eco/output.patch``, and failed the new run
+``test=reads_behind``; reads-behind-fix ran it with the patch. new1 is the
+layout of release 1.5. new1-ir ran sign-off's power and IR checks on it
+with the two-pass virus and new1-ir-v2 with the four-pass virus. new2 is a
+trial of the rail stacks with four cuts a layer, a working version of
+8f4632d that was not committed, which is not part of the release.
