@@ -24,6 +24,7 @@ RTL_FILES      = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
 TB_DIR         = $(ECO_SRC)/tb
 DESIGN_JSON    = eco/design.json
 BENCH_PLUSARGS = +cases=$(ECO_SRC)/tests/cases
+VIRUS_CASES    = $(ECO_SRC)/tests/cases
 
 include eco/sources.mk
 include tools/tools.mk

@@ -113,9 +113,8 @@ bench on the patched copy of release 1.4 (``signoff run signoff/gme_eco.toml
 --only lock,design,bench``, all 12 runs passed) gives the window of the
 four-pass virus in the following table. The two-pass virus is the case up
 to commit 4f8672d, with host models without slopes and ``LAMBDA`` = 0. Its
-window comes from the bench's virus run on the RTL of ``rtl/`` in ``make
-virus-toggles`` (section 1.4), which gives the four-pass virus the same
-window as sign-off's bench.
+window comes from the bench's virus run in ``make virus-toggles`` (section
+1.4), which gives the four-pass virus the same window as sign-off's bench.
 
 ================  =======================  ===========
 Virus             Window                   Cycles
@@ -130,10 +129,13 @@ parameter beat, well inside the run's watchdog of 40,000 cycles.
 1.4 Activity in the RTL
 -----------------------
 
-``make virus-toggles`` runs the virus on the RTL of ``rtl/``, whose lanes and
-relabel unit release 1.4 leaves as they are, in the simulator with the
-whole design dumped and counts with ``scripts/virus_toggles.py`` the bit
-toggles of each group of signals inside the window. The rates per bit and
+``make virus-toggles`` runs the virus on the patched RTL and bench in the
+simulator with the whole design dumped, and counts with
+``scripts/virus_toggles.py`` the bit toggles of each group of signals
+inside the window. The two-pass figures were taken on the RTL of ``rtl/``
+(commit dc1cc2e), whose lanes and relabel unit the patches leave as they
+are, and the four-pass figures are the same on ``rtl/`` and on the patched
+copy. The rates per bit and
 cycle are given in the following table for both viruses, over all four
 lanes. Each lane's products toggle in the four-pass virus.
 
