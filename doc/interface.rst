@@ -143,8 +143,8 @@ input. A status reply that is ready while another packet is in progress
 waits for that packet's last beat. At a packet boundary a waiting status
 reply goes before a waiting parameter or label packet, unless the packet
 started last was a status reply, in which case the parameter or label packet
-goes. A waiting parameter or label packet is thus passed by at most one
-status reply. The order of status replies against parameter and label
+goes. While parameter or label packets wait, at most one status reply
+goes between two of them. The order of status replies against parameter and label
 packets therefore depends on timing, while the order within each kind is the
 order of the requests and of the frames.
 

@@ -280,9 +280,9 @@ them against its own count of the errors at the ports.
 
 The frame latency is counted from the edge that accepts the frame's last
 vector beat to the edge that accepts the last beat of its parameter packet,
-with ``s_ready`` high, whatever the north stream carries. A status reply
-delays a waiting parameter packet by one beat at most (interface document,
-South stream, Transfer). The planned budget at four lanes is given in the
+with ``s_ready`` high, whatever the north stream carries. While the
+frame's packets wait, status replies take at most one beat between two of
+them (interface document, South stream, Transfer). The planned budget at four lanes is given in the
 following table against the specification's limit of 20,000 cycles.
 
 =========================================  ==========
