@@ -6,7 +6,40 @@
 Ischitella-GME releases
 ==============================
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5 of gme is a new layout, from synthesis to GDS, of the RTL of
+release 1.4 with one more change: at a packet boundary of the south stream
+a waiting parameter or label packet goes ahead of a waiting status reply
+when the packet before was a reply (doc/interface.rst, section 3.1), so
+that reads on the north stream cannot hold a frame's packets past the
+latency limit. The power virus drives the lanes' slope products and the
+relabel penalty (doc/power.rst, section 1). The following table states what
+changed against release 1.4.
+
+==================================  ==========================================
+Item                                In release 1.5
+==================================  ==========================================
+RTL and testbench                   unchanged in ``rtl/`` and ``tb/``; the
+                                    changes are the patches in ``eco/`` on a
+                                    copy, ``eco/output.patch`` added, and the
+                                    bench run ``test=reads_behind``
+``ID``                              revision 2 (0x474D4502), as release 1.4
+Cases                               the virus case with four passes and
+                                    ``LAMBDA`` = 0x55, and the case
+                                    ``reads_behind``
+Outline and pins                    release 1.2's (sign-off's frozen check)
+Power grid                          release 1.3's scripts, unchanged
+Placement, clock tree, routing,     new
+fill, spare cells in use
+==================================  ==========================================
+
+Every mask changes, as for any new layout. A clean checkout ran ``make signoff`` and, after the
+record run that sign-off takes alone, the release run of commit 2a92abe gave
+``SIGNOFF PASS`` with 31 checks passed (runs/release_1_5.rst).
+
+2 Release 1.4
 =============
 
 Release 1.4 of gme is the first metal-only change of release 1.3, made
@@ -53,11 +86,11 @@ The two differ only in a state that no run from reset reaches. The patch
 now takes the enable (cd1f91f), and on the unchanged layout sign-off's
 lock, design, bench, coverage, gatesim, equiv and rtl then passed.
 
-Release 1.4 is not signed off. No whole release run has been made since the
-patch changed, so the record check has no row, and the kit's extra rules
-were not run. Both stand in ``signoff/pending``.
+Release 1.4 is not signed off. No whole release run was made after the
+patch changed, and the kit's extra rules were not run on its GDS. Release
+1.5 replaces it. Its ECO stage runs with ``make signoff`` at commit 50e78f5.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 of gme is a new base layout of the RTL of release 1.2, from
@@ -103,7 +136,7 @@ checks passed, ``frozen`` and ``record`` among them (runs/release_1_3.rst),
 and the design is signed off. Its final netlist and DEF are the same, file
 for file, as those of layout run spare-3 and of the CI run beside it.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 of gme is commit a66cbb4. It changes the function: the header
@@ -145,7 +178,7 @@ them (runs/release_1_2.rst), and the design is signed off. ``make
 release-1.2`` rebuilds it from its commit, with release 1.1 below it, and
 checks its netlist and DEF against ``releases/release_1_2.md5``.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 of gme is commit 52f2fac, and the design is signed off. It is

@@ -88,6 +88,8 @@ new1-ir-v2          8f4632d  power, IR    ---        ---      ---       ---     
 new2                8f4632d  GDS          +0.21      0        ---       128       0      ---         release_1_5
 new2-quick          8f4632d  slack only   +0.177 so  0        +0.071    ---       ---    ---         release_1_5
 new2-ir             8f4632d  power, IR    ---        ---      ---       ---       ---    ---         release_1_5
+release-1.5-record  046eff8  sign-off     +0.153 so  0        +0.090    38        0      4.318       release_1_5
+release-1.5-run     2a92abe  release      +0.153 so  0        +0.090    38        0      4.318       release_1_5
 ==================  =======  ===========  =========  =======  ========  ========  =====  ==========  ================
 
 In the eco row, the slacks are those of the ECO's new paths (make
@@ -122,3 +124,5 @@ layout of release 1.5. new1-ir ran sign-off's power and IR checks on it
 with the two-pass virus and new1-ir-v2 with the four-pass virus. new2 is a
 trial of the rail stacks with four cuts a layer, a working version of
 8f4632d that was not committed, which is not part of the release.
+release-1.5-record ran twelve of sign-off's checks with ``--record`` on
+the layout of a clean checkout of 046eff8, which equals new1.

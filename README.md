@@ -7,91 +7,89 @@ fit-relabel passes, and sends the layer parameters and a label for every
 16 x 16 block to the interpolator on its south stream. It is one flat block,
 `gme`, in IHP SG13G2 at 130 MHz, with 18 SRAM macros.
 
-![Placed layout of release 1.3, spare-3, a06c76e](runs/gme_placed.png)
+![Placed layout of release 1.5, new1, 8f4632d](runs/gme_placed.png)
 
-The spare-cell clusters of release 1.3 are marked in
-[runs/gme_spares.png](runs/gme_spares.png), and the region of release 1.4's
-metal-only change, with the spares in use and the rerouted nets, in
-[runs/gme_eco_region.png](runs/gme_eco_region.png).
+The spare-cell clusters of release 1.5 are marked in
+[runs/gme_spares.png](runs/gme_spares.png).
 
 ## Targets and results
 
 Figures name the run (listed in `runs/README.rst`) and the commit that gave
 them.
 
-Release 1.4 is a metal-only ECO on release 1.3: `ID` reads revision 2
-(0x474D4502) and `STATUS` bits 5 to 7 flag abandoned frames, stray beats and
-dropped writes (doc/interface.rst, section 5). The RTL and bench change is a
-patch in `eco/` on a copy, the ECO stage is `make eco` (flow/README.rst,
-section 11), and its sign-off configuration is `signoff/gme_eco.toml`. Its
-layout is the stage's attempt 16, commit 0f3f082 (runs/eco_release_1_4.rst).
-It uses 48 spare cells and changes 103 nets on Metal1 to Metal4 and Via1 to
-Via3, with their fill. The masks it changes are those of Metal1 to Metal4
-and Via1 to Via3, with the fill on Metal2 to Metal4. Sign-off's frozen check
-finds no cell added, removed, resized or moved and no change to the base
-layers, the clock tree, the pins, the outline or the layers from Via4 up.
-Sign-off's timing gives +0.216 ns of setup slack at the slow corner, the
-same path as release 1.3's, with the ECO's worst endpoint at +0.272 ns, and
-+0.062 ns of hold (eco14-16, 0f3f082). The project's equivalence job gives
-no verdict on an ECO netlist, so a netlist-to-netlist proof stands in for
-it (runs/eco_equivalence.rst). A clean checkout's `make signoff` rebuilt
-release 1.3 and the ECO byte for byte and passed every project check, and
-its release run passed 28 of sign-off's checks, among them slack, frozen,
-power, IR, DRC and LVS, but failed equiv, rtl and record. Equiv and rtl
-failed on the dropped-write flag, which the layout sets from its counter's
-enable and the patch set from the event, a difference that no run from
-reset reaches. The patch now takes the enable (cd1f91f), and sign-off's
-equiv, rtl, gatesim, bench and coverage pass on the unchanged layout.
-**Release 1.4 is not signed off:** no whole release run has been made since
-that fix, so the record check has no row, and the kit's extra rules were
-not run on its GDS. Both stand in `signoff/pending`. `make signoff` builds
-and judges release 1.4, and `make signoff-1.3` release 1.3.
+Release 1.5 is a new layout, from synthesis to GDS, of the RTL of `rtl/`
+with the patches in `eco/` applied to a copy (`eco/sources.mk`), with the
+outline and pins of release 1.2. It carries release 1.4's revision and
+error flags and two fixes (runs/release_1_5.rst).
 
-Release 1.3 is commit e02f8ec. It is a new base layout of the RTL of
-release 1.2, from synthesis to GDS, with 3,399 spare cells in 177 clusters
-for later changes in the metal layers alone (flow/README.rst, section 8;
-doc/integration.rst, section 6). The outline and every pin are those of
-release 1.2, which sign-off's frozen check confirms against release 1.2's
-DEF. A clean clone of e02f8ec ran `make signoff SIGNOFF_FLAGS="--release -j
-12"`, which rebuilt release 1.2 for the frozen check, laid out the RTL, ran
-the project's checks, the kit's density deck and the long bench run, and
-gave SIGNOFF PASS in the release run release-1.3, 31 checks passed
-(`runs/release_1_3.rst`). The design is signed off.
+- At a packet boundary of the south stream a waiting status reply no longer
+  goes first when the packet before was a reply and a parameter or label
+  packet waits (`eco/output.patch`, doc/interface.rst, section 3.1). The
+  bench run `test=reads_behind` failed on release 1.4's RTL at 24,012
+  cycles of frame latency and passes at 17,934 (reads-behind-1.4,
+  reads-behind-fix, 7c6a418).
+- The power virus loads four layers whose slopes stay non-zero through four
+  passes, with `LAMBDA` = 0x55, so the lanes' slope products, the
+  predictions' adders and the relabel penalty toggle in the power window
+  (doc/power.rst, section 1). Power on release 1.5's layout rose from 323.6
+  to 326.8 mW and the drop by 0.1 mV, so the grid was not changed
+  (new1-ir, new1-ir-v2, 8f4632d).
 
-Release 1.2 is commit a66cbb4, the header ECO on release 1.1, signed off in
-the release run release-1.2 (`runs/release_1_2.rst`). Release 1.1 is commit
-52f2fac, signed off in release-1.1 (`runs/release_1_1.rst`). `make
-release-1.2` and `make release-1.1` rebuild them from their own commits
-under `build/` and check their netlist and DEF against `releases/`. Project
-targets outside the sign-off command stay open, each with a row in
+A clean clone of 046eff8 ran `make signoff`, which rebuilt release 1.2 for
+the frozen check, laid out the patched RTL file for file as new1 and CI,
+and passed every project check. Run release-1.5-record then wrote
+runs/signoff.csv with `--record` (2a92abe), since sign-off takes it in a run
+of its own, and the same checkout at 2a92abe ran `make signoff-run
+SIGNOFF_FLAGS="--release -j 12"`: **SIGNOFF PASS, 31 checks passed** in the
+release run release-1.5-run, with the density deck OPEN on the two listed
+rules alone and the long bench run passed (`runs/release_1_5.rst`). Release
+1.5 is signed off.
+
+`make signoff` builds and judges release 1.5. Release 1.4, the metal-only
+ECO on release 1.3 (runs/eco_release_1_4.rst), was never signed off: its
+release run failed equiv, rtl and record, and it was not repeated after
+the patch's fix. Its ECO stage (`tools/eco.mk`, `flow/eco_*.tcl`,
+`scripts/eco_*.py`, `scripts/netlist_equivalence.py` and
+`signoff/gme_eco.toml`) stays in the tree outside the build and CI, and
+runs with `make signoff` at commit 50e78f5. Release 1.3 is commit e02f8ec,
+a new base layout of release 1.2's RTL with 3,399 spare cells, signed off
+in the release run release-1.3 (`runs/release_1_3.rst`). Release 1.2 is commit a66cbb4,
+the header ECO on release 1.1, signed off in release-1.2
+(`runs/release_1_2.rst`), and release 1.1 is commit 52f2fac, signed off in
+release-1.1 (`runs/release_1_1.rst`). `make release-1.2` and `make
+release-1.1` rebuild them from their own commits under `build/` and check
+their netlist and DEF against `releases/`.
+
+Project targets outside the sign-off command stay open, each with a row in
 `signoff/pending`: global routing still ends with a small overflow before
 detailed routing, the kit's global Metal3 density is short of 35% and
 TopMetal2, which belongs to the chip, has none, and the kit's extra rules,
-which sign-off leaves out of this block, leave four markers inside the kit's
-two-port SRAM cell (`runs/extra_drc.rst`).
+which sign-off leaves out of this block, were last run on release 1.1's
+GDS, with four markers inside the kit's two-port SRAM cell
+(`runs/extra_drc.rst`).
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 7.692 ns, slack >= 0 in every mode | +0.217 ns by sign-off; +0.180 ns in func with the fill tied to VSS (project's bound) | release-1.3, e02f8ec; spare-3, a06c76e |
-| Hold, both corners | slack >= 0 in every mode | +0.062 ns by sign-off at the fast corner, every mode; +0.095 ns in func with the fill tied to VSS | release-1.3, e02f8ec; spare-3, a06c76e |
-| Frame latency, eight passes | <= 20,000 cycles | 18,590 cycles | release-1.3, e02f8ec |
-| Size | about 105,000 cells (planned) | synthesis 121,530 cells; final netlist 151,491 function cells with scan, clock tree and repair, plus 3,399 spare cells and 18 macros | spare-record, a06c76e; spare-3, a06c76e |
-| Spare cells | a release 1.2 change within 200 um of the output register, a few gates and two flip-flops within 100 um of any point, 1 to 2% of cell area | 165 general and 12 control clusters, 44,188 um2, 1.6% of the cell area; 40 `a21o_1` and the whole decode within 200 um of the output register; every sample outside the macro keep-outs within 100 um of a cluster | spare-3, a06c76e |
-| Outline | 4:1 at 62% starting utilization, kept from release 1.2 | die 4974.24 x 1243.62 um, core at 62.2% at freeze; routed 73.3% with the spare cells, 72.6% without; outline, pins and pin order as release 1.2 (sign-off's frozen check) | spare-3, a06c76e; release-1.3, e02f8ec |
-| Clock skew, registers and macro pins | <= 0.6 ns every corner | 0.342 / 0.221 / 0.141 ns slow / typical / fast after routing | spare-3, a06c76e |
-| Clock insertion delay | <= 3.0 ns every corner | 2.371 / 1.558 / 1.093 ns after routing | spare-3, a06c76e |
-| Global-route overflow before detailed routing | none | 16 (241 on release 1.1), a miss, see runs/spare_layout.rst | spare-3, a06c76e |
-| Router DRC | none | 0 | spare-3, a06c76e |
-| DRC (main rules) and LVS of the GDS | clean | DRC 0 markers over the kit's 590 main rules on the filled GDS, LVS clean | release-1.3, e02f8ec |
-| DRC, the kit's density and extra rules | clean | density on release 1.3's GDS: every window rule passes, global Metal3 34.5% (kit's 35%) and TopMetal2 0% (the chip's layer) fail; extra rules, on release 1.1's GDS only: all 272 run, with markers only inside the kit's two-port SRAM cell (M2.c1, 4), not rerun since, see runs/extra_drc.rst | release-1.3, e02f8ec (density); by hand on release 1.1's GDS (extra rules) |
-| Static IR drop at virus power | <= 1.6% a rail (2% at 1.25 times) | VDD 1.50% (18.0 mV), VSS 1.44% (17.3 mV) at the five taps a rail, spare cells included | release-1.3, e02f8ec |
-| Power on the virus window | --- | 320.0 mW (macros 145.3 mW, spare cells 2.3 mW) | spare-record, a06c76e |
-| Equivalence, netlist to RTL | proved | proved by sign-off (equiv and rtl) and by the project's job, with the spare cells in the netlist | release-1.3, e02f8ec; spare-3, a06c76e |
-| Scan chains | 16, balanced within one | 16 of 1,409 or 1,410, no spare flip-flop in a chain, all shift in the final netlist's simulation | spare-3, a06c76e |
-| Memory BIST, final netlist | passes on all 18 macros | passes | spare-3, a06c76e |
-| Reset state, four-state netlist simulation | no control output unknown | passes on both netlists | spare-3, a06c76e |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | release-1.3, e02f8ec |
-| Coverage | 90% lines and branches | 99.6% lines, 98.0% branches | release-1.3, e02f8ec |
+| Core clock, setup at the slow corner | 7.692 ns, slack >= 0 in every mode | +0.153 ns by sign-off; +0.146 ns in func with the fill tied to VSS (project's bound) | release-1.5-record, 046eff8; new1, 8f4632d |
+| Hold, both corners | slack >= 0 in every mode | +0.090 ns by sign-off at the fast corner, every mode; +0.090 ns in func with the fill tied to VSS | release-1.5-record, 046eff8; new1, 8f4632d |
+| Frame latency, eight passes | <= 20,000 cycles, whatever the north stream carries | 18,590 cycles, the largest of the bench's runs; 17,934 cycles with 24,000 reads back to back behind the frame (24,012 on release 1.4's RTL) | release-1.5-record, 046eff8; reads-behind-fix, reads-behind-1.4, 7c6a418 |
+| Size | about 105,000 cells (planned) | synthesis 121,595 cells (sign-off's count), 116,950 without buffers and ties; 3,399 spare cells and 18 macros in the final netlist | release-1.5-record, 046eff8 |
+| Spare cells | a release 1.2 change within 200 um of the output register, a few gates and two flip-flops within 100 um of any point, 1 to 2% of cell area | 165 general and 12 control clusters, 44,188 um2; 32 `a21o_1` and the whole decode within 200 um of the output register; every sample outside the macro keep-outs within 100 um of a cluster; none in use | new1, 8f4632d |
+| Outline | 4:1 at 62% starting utilization, kept from release 1.2 | die 4974.24 x 1243.62 um, core at 62.2% at freeze; placed 71.4%, routed 73.6% with the spare cells; outline, pins and pin order as release 1.2 (sign-off's frozen check) | new1, 8f4632d; release-1.5-record, 046eff8 |
+| Clock skew, registers and macro pins | <= 0.6 ns every corner | 0.452 / 0.279 / 0.177 ns slow / typical / fast after routing | new1, 8f4632d; release-1.5-record, 046eff8 |
+| Clock insertion delay | <= 3.0 ns every corner | 2.563 / 1.667 / 1.151 ns after routing, mean at the registers 2.383 / 1.557 / 1.083 ns | new1, 8f4632d (mean: 960c431) |
+| Global-route overflow before detailed routing | none | 38 (16 on release 1.3, 241 on release 1.1), a miss, see runs/release_1_5.rst | new1, 8f4632d |
+| Router DRC | none | 0 | new1, 8f4632d |
+| DRC (main rules) and LVS of the GDS | clean | DRC 0 markers over the kit's 590 main rules on the filled GDS, LVS clean (286,387 instances, 156,215 nets, 254 ports) | release-1.5-run, 2a92abe |
+| DRC, the kit's density and extra rules | clean | density on release 1.5's GDS: every window rule passes, global Metal3 33.2% (kit's 35%) and TopMetal2 0% (the chip's layer) fail; extra rules, on release 1.1's GDS only: all 272 run, with markers only inside the kit's two-port SRAM cell (M2.c1, 4), not rerun since, see runs/extra_drc.rst | release-1.5-run, 2a92abe (density); by hand on release 1.1's GDS (extra rules) |
+| Static IR drop at virus power | <= 1.6% a rail (2% at 1.25 times) | VDD 1.51% (18.1 mV), VSS 1.42% (17.1 mV) at the five taps a rail, under the four-pass virus; the two-pass virus gave 1.50% and 1.42% on the same layout | release-1.5-record, 046eff8; new1-ir, 8f4632d |
+| Power on the virus window | --- | 326.8 mW (macros 145.3 mW, spare cells about 2.3 mW) | release-1.5-record, 046eff8 |
+| Equivalence, netlist to RTL | proved | proved by sign-off (equiv: 22,550 registers, 103 outputs; rtl); the project's job: EQUIVALENT against the patched RTL | release-1.5-run, 2a92abe; new1, 8f4632d |
+| Scan chains | 16, balanced within one | 16 of 1,409 or 1,410, 22,550 flip-flops, no spare flip-flop in a chain, all shift in the final netlist's simulation | new1, 8f4632d; checks of `make signoff`, 046eff8 |
+| Memory BIST, final netlist | passes on all 18 macros | passes | new1, 8f4632d; checks of `make signoff`, 046eff8 |
+| Reset state, four-state netlist simulation | no control output unknown | passes on both netlists | new1, 8f4632d; checks of `make signoff`, 046eff8 |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | release-1.5-run, 2a92abe |
+| Coverage | 90% lines and branches | 99.6% lines, 98.0% branches | release-1.5-run, 2a92abe |
 
 `LANES` is 4: it is the smallest count that meets the latency and the nearest
 to the planned size (`runs/trial_synthesis.rst`). This block is one flat
@@ -106,15 +104,20 @@ which at 62% needs a core of 6,072,497 um2. The outline is frozen with it:
 die 4974.24 x 1243.62 um, 6,186,060 um2, with a core of 4954.08 x 1220.94 um
 (323 rows), which holds the frozen netlist at 62.2%, within one row of 62%.
 
-The only change since release 1.1 is the header's frame-error counters
-(93bc88c), made for the specification's change to the parameter packet.
-Release 1.2 laid it out by ECO, and release 1.3 by a new layout.
+The changes since in `rtl/` are the header's frame-error counters
+(93bc88c), made for the specification's change to the parameter packet,
+which release 1.2 laid out by ECO and release 1.3 by a new layout. Later
+changes are patches in `eco/` on a copy, so that `rtl/` and `tb/` stay
+release 1.3's: the revision and error flags of release 1.4
+(`eco/rtl.patch`) and the south stream's turn rule of release 1.5
+(`eco/output.patch`), with their bench changes.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog of the block, one module per file |
+| `rtl/` | SystemVerilog of the block, one module per file, as of release 1.3 |
+| `eco/` | Patches on a copy of `rtl/`, `tb/` and the cases, and the file list of the patched design |
 | `doc/` | Specification, interface, verification plan, design review |
 | `model/` | Bit-exact reference model and the case generator |
 | `tests/cases/` | Generated cases read by the bench |
@@ -142,22 +145,16 @@ kit in `$PDK_ROOT` carry the layout.
 make ci
 ```
 
-runs the sign-off command's lock, design and bench checks and its mutants,
-lays out the current RTL (release 1.3) from synthesis to GDS, and runs the
-project's checks of the placed and routed layout and its netlists
-(floorplan and spare cells, chains, route, equivalence, reset, netlist BIST,
-scan shift, clock tree and fill timing). From a clean clone of 8b9eaf5 with
-an empty HOME it passed all 13 steps in about 20 minutes, beside a release
-run. The
-ECO stage of release 1.4 (12 to 20 minutes in up to twelve routing rounds)
-and its checks do not fit CI's 30 minutes with the base layout, so they run
-in `make eco`, `make eco-checks` and `make signoff`. The
-rebuilds of releases 1.1 and 1.2 and the long bench run `make bench-long`
-(24 minutes) are left out of CI. `make signoff` builds release 1.3 with
-`make release-1.3`, the ECO with `make eco`, runs `make eco-checks` (the
-project's checks and the netlist proof), the views, the kit's density deck,
-the long bench run and the whole sign-off on `signoff/gme_eco.toml`. From a
-clean checkout of 227a44f it ran to the views in about 30 minutes, and after
-the fix of 8b9eaf5 the rest took about 48 minutes (runs/eco_release_1_4.rst,
-section 4). `make signoff-1.3` is the command that gave release-1.3 from a
-clean checkout of e02f8ec.
+runs the sign-off command's lock, design and bench checks and its mutants
+on the patched copy, lays out the patched RTL (release 1.5) from synthesis
+to GDS, and runs the project's checks of the placed and routed layout and
+its netlists (floorplan and spare cells, chains, route, equivalence, reset,
+netlist BIST, scan shift, clock tree and fill timing). From a clean clone of
+046eff8 with an empty HOME it passed all 13 steps in 45 minutes, beside a
+release run and two sign-off power runs; alone it takes about 20. Its layout
+equalled new1 file for file. The rebuilds of releases 1.1 and 1.2 and the
+long bench run `make bench-long` (24 minutes) are left out of CI. `make
+signoff` rebuilds release 1.2 for the frozen check, lays out the patched
+RTL, writes the views, runs the project's checks, the kit's density deck,
+the long bench run and the whole sign-off on `signoff/gme.toml`
+(runs/release_1_5.rst, section 5)..
